@@ -232,6 +232,33 @@ Total                                       15
 Margin to the requirement                   9
 ==========================================  ======
 
+The loop cannot be seen at the ports, so the testbench measures it from the
+timing results. tim_valid leaves the top in the cycle in which the derotation
+step reaches the partition pins, because both pass two spine registers.
+Between two candidates of one occasion the rest of the schedule is fixed, and
+the loop is the spacing of their tim_valid pulses less the cycles from the
+derotation step at the pins to the last profile point of the next candidate.
+These cycles are shown in the following table.
+
+==========================================  =========================
+Step outside the loop                       Cycles
+==========================================  =========================
+Derotation pass                             n_re
+Sequencer idle, next candidate taken        1
+LOAD_CAND and LOAD_STEP beats               2
+Search passes                               32 x n_pass
+Pin register and control pipeline           9
+Pass end to the first profile beat          8
+Seven further profile beats                 7
+Total                                       32 x n_pass + n_re + 27
+==========================================  =========================
+
+The first candidate of an occasion waits for its grid, which no port marks,
+so it is not measured. A late seed or grid can only lengthen the spacing. A
+cycle added outside the loop, in the sequencer's schedule or between the
+partition pins and the profile output, lengthens it too, so this table must
+follow any such change.
+
 3. Memories
 ===========
 

@@ -35,3 +35,48 @@ it fails::
     FOURSTATE FAIL after both resets: control outputs 000xxxxxxxxx00000000xx
 
 It runs on the RTL with the kit's cell models, not yet on the final netlist.
+
+Refinement loop figure
+----------------------
+
+The testbench prints the refinement loop as ``FIGURE refine_cycles`` in the
+virus and short runs. It takes the spacing of the tim_valid pulses of two
+candidates of one occasion, less the schedule outside the loop that the
+specification gives in section 2.4, and reports the largest over the
+candidates. On the RTL of commit 42186d7 all 12 runs pass, and the virus run
+prints::
+
+    INFO refinement loop 15 to 15 cycles over 15 candidates
+    FIGURE refine_cycles 15
+
+This equals the specification's count of 15 cycles. A scratch bench with
+probes inside the design, which the testbench does not have, saw 15 cycles
+from the last prof_valid of the partitions to the derotation step at their
+pins for every candidate.
+
+Because the loop is 15 cycles against the limit of 24, one added stage does
+not fail the goal, so the failing input has ten. Each scratch copy of the RTL
+was run with the virus and short runs and the goals of the locked limits. The
+results are shown in the following table.
+
+=================================================  ======  =========================================
+Change in a scratch copy of the RTL                Figure  Goal bench_refine_cycles (at most 24)
+=================================================  ======  =========================================
+None (commit 42186d7)                              15      pass
+One more stage on u_seq_spine (inside the loop)    16      pass
+Ten stages between u_refine and the sequencer      25      FAIL 25 (at most 24)
+One more stage on u_tim_spine (outside)            15      pass
+One more register on prof_* in each partition      16      pass, though the probed loop stays 15
+=================================================  ======  =========================================
+
+The goals check on the copy with ten stages gave::
+
+    fail bench_refine_cycles: 25 (at most 24)
+
+The last row is a weakness. A cycle between the partition pins and the
+profile output, or in the sequencer's schedule between candidates, lies
+outside the loop but still raises the figure, so the second table of the
+specification's section 2.4 must follow such a change. The first candidate
+of each occasion is not measured, because nothing at the ports marks when
+its grid is ready. The coverage check still passes (99.7% of lines, 99.1% of
+branches). The mutants check was not run after this change.

@@ -32,6 +32,9 @@ module hoist_tae_tb;
   localparam int PULSE_ESTS     = 8;
   localparam int PULSE_EDGES    = 2;
   localparam int PULSE_QUIET    = 200;
+  localparam int SEARCH_PASSES  = 32;
+  localparam int MIN_PASS       = 10;
+  localparam int LOOP_SCHEDULE  = 27;
 
   localparam logic [15:0] REG_ID          = 16'h0000;
   localparam logic [15:0] REG_OCC_CFG     = 16'h0004;
@@ -598,6 +601,7 @@ module hoist_tae_tb;
   int     tims_seen = 0;
   int     ests_seen = 0;
   int     tim_cycle [MAX_TIMS];
+  bit     tim_last [MAX_TIMS];
   int     est_last_cycle [MAX_TIMS];
 
   function automatic string tim_fields(logic [31:0] value);
@@ -655,6 +659,7 @@ module hoist_tae_tb;
             fail($sformatf("tim %0d given after %0d est beats, expected after %0d (the previous est_last)",
                            tims_seen, ests_seen, tims_seen * n_re));
           tim_cycle[tims_seen] = core_cycle;
+          tim_last[tims_seen] = tim_data[31];
         end
         tims_seen++;
       end
@@ -1019,6 +1024,48 @@ module hoist_tae_tb;
   // Tests
   // ==========================================================================
 
+  // Refinement loop from the timing results
+  // This measures the cycles from the last profile point leaving the
+  // partitions to the derotation step at their pins, as the spacing of the
+  // tim_valid pulses of two candidates of one occasion less the schedule
+  // outside the loop. A late seed or grid can only widen the spacing.
+  function automatic void print_refine_cycles();
+    int n_pass;
+    int loop_cycles;
+    int shortest;
+    int longest;
+    int measured;
+    n_pass = (n_re > MIN_PASS) ? n_re : MIN_PASS;
+    shortest = NEVER;
+    longest = 0;
+    measured = 0;
+    if (tims_seen < n_tims) begin
+      fail($sformatf("refinement loop not measured: %0d of %0d timing results", tims_seen, n_tims));
+      return;
+    end
+    for (int candidate = 1; candidate < n_tims && candidate < MAX_TIMS; candidate++) begin
+      if (!tim_last[candidate - 1]) begin
+        loop_cycles = tim_cycle[candidate] - tim_cycle[candidate - 1] -
+                      (SEARCH_PASSES * n_pass + n_re + LOOP_SCHEDULE);
+        if (loop_cycles < 1)
+          fail($sformatf("tim %0d only %0d cycles after tim %0d, shorter than the schedule of %0d",
+                         candidate, tim_cycle[candidate] - tim_cycle[candidate - 1], candidate - 1,
+                         SEARCH_PASSES * n_pass + n_re + LOOP_SCHEDULE));
+        if (loop_cycles < shortest)
+          shortest = loop_cycles;
+        if (loop_cycles > longest)
+          longest = loop_cycles;
+        measured++;
+      end
+    end
+    if (measured == 0) begin
+      fail($sformatf("case %s has no two candidates of one occasion to measure the refinement loop", case_name));
+      return;
+    end
+    note($sformatf("refinement loop %0d to %0d cycles over %0d candidates", shortest, longest, measured));
+    $display("FIGURE refine_cycles %0d", longest);
+  endfunction
+
   // Power virus and throughput
   task automatic test_virus();
     int    first;
@@ -1046,6 +1093,7 @@ module hoist_tae_tb;
       // In steady state the spacing of tim_valid pulses equals the spacing of search starts.
       $display("FIGURE candidate_cycles %0.1f", real'(tim_cycle[last] - tim_cycle[0]) / real'(last));
     end
+    print_refine_cycles();
   endtask
 
   // Seeds ahead of their pilots for occasions 0 and 1, behind them for occasion 2
@@ -1090,6 +1138,7 @@ module hoist_tae_tb;
 
   task automatic test_short();
     run_case("short", 1'b0);
+    print_refine_cycles();
   endtask
 
   // Twenty seeds against the 16-entry queue

@@ -28,6 +28,7 @@ help:
 	@echo "top:       top-synth top-floorplan top-place top-cts top-route top-final"
 	@echo "checks:    flat-timing slvt-share channel-widths ir-total part-scan-sim top-scan-sim"
 	@echo "sign-off:  signoff (every level to GDS, sign-off and the checks above)"
+	@echo "hand-off:  handoff (GDS, LEF, Liberty, netlist, SPEF, SDC and database of both levels)"
 
 include flow/tae_partition/rules.mk
 include flow/hoist_tae/rules.mk
@@ -36,6 +37,7 @@ include flow/common/flat_timing.mk
 include flow/common/level_checks.mk
 include flow/common/sim_checks.mk
 include flow/common/signoff.mk
+include flow/common/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

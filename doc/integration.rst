@@ -1,58 +1,376 @@
 .. ============================================================================
-.. integration.rst : notes for chip integration
+.. integration.rst : datasheet for chip integration
 .. ============================================================================
 
-===============================
-Hoist-TAE integration notes
-===============================
+=================================
+Hoist-TAE integration datasheet
+=================================
 
-Hoist-TAE is delivered as a hard block with its own power mesh up to M9.
-The baseband SoC places two copies, one for each 32-antenna half of the
-receiver. These notes give what the chip must provide around one copy. Ports
-and registers are defined in the interface specification.
+Hoist-TAE (``hoist_tae``) is delivered as a hard block with its own power
+mesh up to M9. The baseband SoC places two copies, one for each 32-antenna
+half of the receiver. The block holds eight hardened partitions
+(``tae_partition``) in two rows, with the spine and the top's logic between
+them. Ports and registers are defined in the interface specification, and
+the processing, clocks and floorplan in the design specification.
 
-1. Clocks
-=========
+The block is not signed off. The partition passes its whole sign-off (run
+P15). The routed top (run T05) fails on timing, and each miss that concerns
+the chip is stated in the section it belongs to. Every measured figure names
+the run that made it, and the top's figures are those of run T05, the latest
+routed top. The records of the runs are kept with the project.
 
-core_clk is shared with the FFT and the equalizer, which take it from the
-same root. The insertion delay from the block pin to the registers is at most
-600 ps on core_clk and 715 ps on axi_clk, so the chip tree must deliver
-core_clk to this pin early by that amount to keep the west and east ports
-aligned with their neighbours. The port budgets are given against the mean
-clock arrival at the block's registers. In the present layout (run T05) the
-latest core_clk register arrives at 687 ps, over the limit, so the figures
-of this section are not yet met.
-
-axi_clk_out is the block's own AXI clock, core_clk divided by 2. The AXI
-master must run on it, and the AXI port is timed against that pin with 1.0 ns
-of input and output delay.
-
-2. Resets
-=========
-
-core_rst_n and axi_rst_n are asynchronous, active low, and may be pulsed
-independently. After a core reset, the FFT and the preamble detector must
-drop the occasion in progress and restart all eight pilot streams and the
-seed list at the same new occasion. The block matches pilots and seeds only
-by counting occasions, so streams that continue across a core reset stay one
-occasion apart for ever. Neither reset stops axi_clk_out.
-
-3. Streams
+1. Outline
 ==========
 
-The east port has no ready. The equalizer must accept one estimate beat in
-every cycle. The pilot streams and the seed port are valid/ready, and every
+The outline of the block is given in the following table.
+
+=================================  ======================  ==========
+Item                               Value                   Run
+=================================  ======================  ==========
+Die                                548.32 x 311.58 um      T02
+Die area                           170,844 um2             T05
+Partitions                         8, 128.52 um square     T02
+Channels between partitions        10.01 um                T05
+Signal layers                      M1 to M7                T05
+Power-only layers                  M8, M9                  T05
+Cells of both levels               301,098                 T05
+=================================  ======================  ==========
+
+West pins (pilots and seeds) and east pins (estimates and timing results)
+sit at the spine's ends on M4 and M6. AXI, clock and reset pins are on the
+north edge above the centre channel, and test pins on the south edge below
+it, on M5. The block's LEF obstructs every layer that it uses over its whole
+core, so nothing of the chip is routed across it.
+
+2. Clocks
+=========
+
+2.1 Clock root
+--------------
+
+core_clk (1.0 GHz) is shared with the FFT and the equalizer, which take it
+from the same root. The FFT launches the pilots that the west port takes,
+and the equalizer captures the estimates of the east port, so both ports
+are synchronous to the neighbours' registers and carry no synchronizer.
+
+axi_clk is core_clk divided by 2 inside the block, and it is forwarded on
+axi_clk_out from a leaf of the AXI registers' tree. The AXI master must run
+on axi_clk_out, and the AXI port is timed against that pin. Neither reset
+alone stops axi_clk_out (section 4). In test mode the AXI domain runs on
+core_clk itself.
+
+2.2 Insertion delay and skew
+----------------------------
+
+The clock figures of the block are shown in the following table. Insertion
+delay is counted from the block's core_clk pin at the slow corner (SS,
+0.63 V, 100 C). The flat figures come from the timing of both netlists with
+their parasitics (make flat-timing), and the mean arrival from sign-off.
+
+=============================================  ========  ===================  ===============
+Figure                                         Limit     Measured             Run
+=============================================  ========  ===================  ===============
+core_clk insertion, latest register            600 ps    686.6 ps             T05, flat
+axi_clk insertion, latest register             715 ps    708.2 ps             T05, flat
+core_clk skew                                  100 ps    340.8 ps             T05, flat
+axi_clk skew                                   100 ps    30.4 ps              T05, flat
+Mean arrival at the top's registers            --        652 ps               T05, sign-off
+Partition clock pins                           --        305.5 ps             T05, tree stage
+Partitions' flops                              --        545.9 ps             T05, tree stage
+Partition, own pin to its registers (mean)     --        253 ps               P15
+Partition skew                                 --        34 ps                P15
+Port registers from the mean                   50 ps     110 ps (8 of 1,660)  T05, sign-off
+Clock slew at the typical corner (TT)          60 ps     166 ps (39 pins)     T05, sign-off
+=============================================  ========  ===================  ===============
+
+The port budgets of section 3 count from the mean arrival of the clock at
+the block's registers, not from the pin. To keep the west and east ports
+aligned with the FFT and the equalizer, the chip's tree must therefore
+deliver core_clk to the block's pin earlier than to the neighbours'
+registers, by the block's mean insertion. The design limit of 600 ps is the
+figure to plan the tree with. In run T05 the mean arrival at the top's
+registers is already 652 ps and the latest register arrives at 686.6 ps, so
+this layout needs the chip's tap earlier than the plan allows.
+
+The skew of core_clk (340.8 ps) runs from the divider register, which is
+clocked early from the trunk so that the AXI registers arrive with core_clk's
+registers, to an output register of the estimate spine. The spread that
+matters at the ports is that of the port registers. Sign-off allows them
+50 ps from the mean, and eight of them sit up to 110 ps from it, so the
+single arrival that the budgets assume does not yet hold at those
+registers.
+
+axi_clk meets its insertion limit with 6.8 ps to spare, and its skew is
+small. Because the AXI master runs on axi_clk_out, which leaves the block
+from the AXI registers' tree, axi_clk's insertion is not part of the AXI
+budgets. axi_clk_out is itself timed as data against core_clk (section 3),
+which bounds how late it leaves the block.
+
+3. Ports
+========
+
+3.1 Port budgets
+----------------
+
+The budgets of the functional mode are shown in the following table. Each
+is the delay that the constraints leave outside the block, counted from the
+clock's edge at the mean register arrival (section 2.2). The rest of the
+cycle, less 30 ps of setup uncertainty, belongs to the block. Every minimum
+is 0, so an input may change right at the clock's edge, and an output does
+not change before it.
+
+====================================================  ======  ===========  ========
+Ports                                                 Dir     Clock        Outside
+====================================================  ======  ===========  ========
+pil_valid, pil_last, pil_data                         in      core_clk     350 ps
+pil_ready                                             out     core_clk     350 ps
+seed_valid, seed_last, seed_data                      in      core_clk     550 ps
+seed_ready                                            out     core_clk     550 ps
+est_valid, est_last, est_data, tim_valid, tim_data    out     core_clk     400 ps
+s_axi_* inputs                                        in      axi_clk_out  1,000 ps
+s_axi_* outputs, irq                                  out     axi_clk_out  1,000 ps
+axi_clk_out                                           out     core_clk     500 ps
+scan_in, scan_out (held static)                       in/out  core_clk     200 ps
+====================================================  ======  ===========  ========
+
+The reset pins are bounded to 1,000 ps from the pin to their synchronizers
+inside the block, and have no hold requirement. In the shift mode every
+port has 2,000 ps outside the block against the 10 ns scan clock. The
+budgets assume the environment given in the following table.
+
+=========================  ===============================================
+Item                       Value
+=========================  ===============================================
+Driver of every input      BUFx4_ASAP7_75t_R
+Load of every output       10 fF
+Clock uncertainty          30 ps setup, 10 ps hold
+On-chip variation          5% early and late on cells and nets
+=========================  ===============================================
+
+3.2 Streams
+-----------
+
+The east port has no ready, so the equalizer must accept one estimate beat
+in every cycle. The pilot streams and the seed port are valid/ready. Every
 occasion's pilots must be sent, including those of an occasion with no
 preamble, which the preamble detector marks with one empty seed.
 
-4. Power and test
+4. Resets and restart
+=====================
+
+core_rst_n and axi_rst_n are asynchronous and active low, and each is
+synchronized in its own domain. The rules that the chip must follow are
+listed in the following table. The effect of each reset alone is tabled in
+the interface specification, section 1.2.
+
+===========================================  ===============================================
+Case                                         Rule
+===========================================  ===============================================
+Pulse width                                  Any. The block stretches every reset to at
+                                             least 16 cycles of the domain's clock.
+Release                                      The domain leaves reset within 24 cycles of its
+                                             own clock, and only then raises a ready output.
+                                             Sources wait for ready and count no cycles.
+Core reset, pilots and seeds                 The FFT and the preamble detector drop the
+                                             occasion in progress and restart all eight
+                                             pilot streams and the seed list at the same new
+                                             occasion.
+Core reset, AXI                              Registers keep their values. An outstanding
+                                             window read completes with SLVERR.
+AXI reset                                    Registers return to their reset values and must
+                                             be written again. An outstanding window read
+                                             gets no response, so the master must not wait
+                                             for one.
+AXI clock                                    axi_clk_out stops only while both resets are
+                                             asserted.
+Shift mode                                   Both resets are held released.
+===========================================  ===============================================
+
+The block matches pilots and seeds only by counting occasions. Streams that
+continue across a core reset, or restart at different occasions, stay apart
+by the same number of occasions for ever.
+
+5. Bumps and supplies
+=====================
+
+The block has one supply, VDD, and its ground, VSS. It is fed from bumps on
+a 50 um grid over its whole area, VDD and VSS alternating in a checkerboard,
+each landing on a 16 um square on M9. The grid is centred on the die, and
+the bump in the south-west corner is VDD. The nearest bumps of one rail are
+70.7 um apart. M9 (vertical) and M8 (horizontal) carry both rails over the
+whole die as a dense mesh, and M7 joins them to the partitions and the
+spine.
+
+The bumps and the power of the block are given in the following table.
+
+=================================  ==============================  ==========
+Item                               Value                           Run
+=================================  ==============================  ==========
+Bumps                              66 (11 x 6), 33 VDD, 33 VSS     T02
+Bump pitch and pad                 50 um, 16 um square on M9       T02
+M7 strap pitch                     5.4 um                          T04
+Supply, typical                    0.70 V                          T04
+Power, virus workload (TT)         324.1 mW                        T05
+Power of one partition             39.78 mW                        P15
+=================================  ==============================  ==========
+
+6. IR drop
+==========
+
+The static drop is budgeted at 3% of the supply per rail at 1.25 times the
+virus power, split into 2.5% for the top (bumps to the partitions' pins and
+the spine) and 0.5% inside each partition. Sign-off measures the drop at the
+virus power itself, where the shares are 2.0% and 0.4%. The figures start
+at the bump pads, so the drop in the bumps, the package and the board is
+the chip's. The measured drops are shown in the following table.
+
+==============================================  ========  ==========================  ===============
+Figure                                          Limit     Measured                    Run
+==============================================  ========  ==========================  ===============
+Partition, virus power                          0.4%      0.321% (2.25 mV)            P15
+Top, virus power                                2.0%      1.62%                       T05, sign-off
+Both levels, 1.25 times virus power, VDD        3%        2.25% at u_part1            T05, ir-total
+Both levels, 1.25 times virus power, VSS        3%        2.43% at u_part5            T05, ir-total
+==============================================  ========  ==========================  ===============
+
+In the totals of both levels the top's share is its drop at the single
+supply node of each partition in sign-off's map, not the worst point over
+the partition's straps.
+
+7. Test mode and scan chains
+============================
+
+The modes of the block are set by two pins, as shown in the following
+table. Capture is not defined by the specification and has no constraints,
+so only shift is verified.
+
+======  =========  =======  ============================  ================
+Mode    test_mode  scan_en  core_clk                      Resets
+======  =========  =======  ============================  ================
+func    0          0        1.0 GHz                       As needed
+shift   1          1        100 MHz (scan clock)          Held released
+======  =========  =======  ============================  ================
+
+In test mode a clock mux gives the AXI domain core_clk, so every register
+shifts on the scan clock, and scan_en opens every clock gate. The reset
+synchronizers are in no chain. Every scan flop has an inverting output only,
+so each stage of a chain inverts the shifted data.
+
+The 40 chains are listed in the following table. Chain k of the block is
+shifted in on scan_in[k] and out on scan_out[k].
+
+===============  ======  ======================================  ================  ======
+Chains           Count   Flops of                                Flops per chain   Run
+===============  ======  ======================================  ================  ======
+0 to 6           7       Top level, core_clk                     1,049 or 1,050    T04
+7                1       Top level, AXI domain                   357               T04
+8+4p to 8+4p+3   32      Partition p (0 to 7), 4 chains each     965 or 966        P10
+All              40      Both levels                             38,606 in all     T05
+===============  ======  ======================================  ================  ======
+
+The shift simulation of the final netlists passes all 40 chains (run T05).
+It runs without cell delays. The timing of the shift paths is not yet met.
+Sign-off of run T05 finds hold misses of up to -89.1 ps at the fast corner
+on 422 paths into scan inputs between branches of the top's register tree,
+and flat timing reads -15.2 ps of hold in shift at the slow corner.
+
+8. Memory BIST through AXI4-Lite
+================================
+
+Memory BIST runs March C- on all 24 SRAMs at once. It is started and read
+through the AXI4-Lite port, as defined in the interface specification,
+section 5.4. The steps are shown in the following table.
+
+====  ========================================================  =============================
+Step  Action                                                    Register
+====  ========================================================  =============================
+1     Stop the pilot streams and the seeds, and let the last    STATUS (0x0020) bits 5:0
+      candidate finish, or pulse core_rst_n. The block must     read 0
+      be idle, with empty grids.
+2     Enable the interrupts of BIST done and BIST refused,      IRQ_ENABLE (0x0028) bits 2:1
+      if irq is used.
+3     Write 1 to start.                                         BIST_CTRL (0x0040) bit 0
+4     A refused request sets its status bit and interrupt,      BIST_STATUS (0x0044) bit 1,
+      and changes nothing else. Return to step 1.               IRQ_STATUS (0x0024) bit 2
+5     Wait about 2,600 core_clk cycles. While BIST runs,        BIST_STATUS bit 0,
+      pil_ready and seed_ready are 0.                           STATUS bit 6
+6     At the end, the running bit falls and the done            BIST_STATUS bit 0,
+      interrupt is set.                                         IRQ_STATUS bit 1
+7     Read the fail bits, then clear the interrupts by          BIST_STATUS bits 31:8,
+      writing 1 to them.                                        IRQ_STATUS
+====  ========================================================  =============================
+
+Partition p reports its memories in BIST_STATUS bits 8+3p+2 to 8+3p, as
+{profile, grid1, grid0}, and a bit set to 1 marks a failed memory. The fail
+bits are held until the next start. Afterwards all grids are empty and the
+profile memories hold zero. A core reset aborts BIST and keeps the last
+fail bits. An AXI reset lets BIST complete but loses its done interrupt, so
+the running bit must then be polled.
+
+For example, the bench's fault run, with stuck-at faults in grid 1 of
+partition 5 and coupling faults in every profile memory, reads BIST_STATUS
+= 0x93492400, which holds the profile bit in all eight fields and grid 1 in
+field 5 (run P14, at gate level).
+
+9. Hand-off views
 =================
 
-The block is fed from bumps on a 50 um grid over its whole area, VDD and VSS
-alternating in a checkerboard, each landing on a 16 um square on M9. Its
-static drop is budgeted at 2.5% of the supply at 1.25 times the virus power,
-with 0.5% more inside each partition.
+The views of both levels are written by ``make handoff`` from each level's
+routed database into ``build/handoff/tae_partition/`` and
+``build/handoff/hoist_tae/``. They are not kept in the repository. The
+partition is written first, because the top's Liberty embeds the partition's
+Liberty. The views of each level are listed in the following table.
 
-In the functional mode test_mode and scan_en must be 0. The block has 40
-scan chains on scan_in[39:0] and scan_out[39:0], shifted at 100 MHz on
-core_clk, with the AXI domain clocked by core_clk in test mode.
+=================================  ===================================================
+File                               Contents
+=================================  ===================================================
+LEVEL.gds                          Layout of the final stage, the top's with the
+                                   partitions merged in
+LEVEL.lef                          Abstract, every used layer obstructed over the core
+LEVEL_CORNER.lib                   Timing model of the functional mode, one corner
+LEVEL.v                            Final netlist, flat, without physical-only cells
+LEVEL_CORNER.spef                  Parasitics of the routed database, one corner
+LEVEL.func.sdc, LEVEL.shift.sdc    Constraints of the two modes
+LEVEL.odb                          Routed database (the flow's 6_final.odb)
+manifest.txt                       Source of each file, and the annotation count
+=================================  ===================================================
+
+LEVEL is tae_partition or hoist_tae, and CORNER is one of the corners in the
+following table.
+
+=========  ===========  =======  ===========
+CORNER     Kit corner   Supply   Temperature
+=========  ===========  =======  ===========
+slow       SS           0.63 V   100 C
+fast       FF           0.77 V   0 C
+typical    TT           0.70 V   25 C
+=========  ===========  =======  ===========
+
+The SRAMs have a typical view only, which is read at every corner and
+derated by 10% in the constraints. The kit's SRAMs have no layout, so the
+GDS holds them as empty cells.
+
+Each Liberty file is written in an OpenROAD session of its own, because with
+several corners loaded every view takes the slow corner's arcs. It is
+written from the routed database with that corner's SPEF, with propagated
+clocks and without port drivers, since a driver on the clock port would be
+counted into every arc and hide hold misses at the level above. The
+functional constraints are read as sign-off reads them, with test_mode and
+scan_en held at 0, so these two pins carry no arcs in the model.
+
+The SPEF of a corner is sign-off's own extraction where that is newer than
+the routed database. Otherwise it is extracted in the session with the
+kit's rules and the via resistances of the kit's RC settings, which gives
+the same parasitics as sign-off. The kit has one set of extraction rules,
+so the three files of a level hold the same parasitics. The netlist is flat
+and many of its names hold a slash, so the SPEF names | as its divider.
+Before a model is written, every driver that has a load must be annotated
+in full. Only the clock tree builder's dummy loads and unread inputs are
+left without parasitics, and the manifest counts them.
+
+The constraints source the sign-off command's sdc.tcl, which places the port
+budgets at the mean register arrival. The functional constraints leave
+scan_en free only in the project's own flow, which sets a variable for it,
+and every other reader holds it at 0. ``make handoff`` stops with an error
+on any missing input, and ends by listing every file with its size, failing
+if one is missing or empty.

@@ -136,7 +136,7 @@ the largest C(k). The fraction f, in 1/64 sample, is found as follows.
 * If k = 0 or k = 31: f = 0, and the edge flag is set.
 * Otherwise num = C(k+1) - C(k-1), den = 2 (2 C(k) - C(k-1) - C(k+1)).
 * If den = 0: f = 0.
-* Otherwise q = floor(64 |num| / den), which is at most 32, and f = q with the sign of num.
+* Otherwise q = floor(64 abs(num) / den), which is at most 32, and f = q with the sign of num.
 
 The refined delay is D = (coarse - 16 + k) x 64 + f, in 1/64 sample (20-bit
 two's complement). The exponent is floor(log2 C(k)), or 0 when C(k) = 0.

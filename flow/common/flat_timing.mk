@@ -49,6 +49,12 @@ FLAT_SRAM_LIBS   ?= $(foreach name,$(FLAT_SRAM_CELLS),$(FLOW_HOME)/platforms/asa
 FLAT_CORE_INSERTION_PS ?= 600
 FLAT_AXI_INSERTION_PS  ?= 715
 FLAT_SKEW_PS           ?= 100
+FLAT_MEAN_OFFSET_PS    ?= 15
+
+# The divider register's clock pin is the source of axi_clk, not a sink of
+# core_clk, so it is left out of core_clk's figures. Its delay counts in
+# axi_clk's insertion.
+FLAT_CLOCK_SOURCES ?= u_divider/u_divide_reg
 
 FLAT_PATH_COUNT ?= 5
 FLAT_TIMEOUT    ?= 900
@@ -69,5 +75,6 @@ flat-timing:
 	FLAT_SRAM_LIBS="$(FLAT_SRAM_LIBS)" FLAT_SRAM_CELLS="$(FLAT_SRAM_CELLS)" \
 	FLAT_CORE_INSERTION_PS=$(FLAT_CORE_INSERTION_PS) FLAT_AXI_INSERTION_PS=$(FLAT_AXI_INSERTION_PS) \
 	FLAT_SKEW_PS=$(FLAT_SKEW_PS) FLAT_PATH_COUNT=$(FLAT_PATH_COUNT) \
+	FLAT_MEAN_OFFSET_PS=$(FLAT_MEAN_OFFSET_PS) "FLAT_CLOCK_SOURCES=$(FLAT_CLOCK_SOURCES)" \
 	FLAT_TIMEOUT=$(FLAT_TIMEOUT) FLAT_JOBS=$(FLAT_JOBS) \
 	  flow/common/flat_timing.sh

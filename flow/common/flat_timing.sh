@@ -20,7 +20,8 @@ command -v "$sta_exe" > /dev/null || fail "no $sta_exe on PATH"
 command -v timeout > /dev/null || fail "no timeout command"
 for name in FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_NETLIST FLAT_PART_SPEF FLAT_SDC_DIR \
             FLAT_SLOW_LIBS FLAT_FAST_LIBS FLAT_SRAM_LIBS FLAT_INSTANCES FLAT_SRAM_CELLS \
-            FLAT_CORE_INSERTION_PS FLAT_AXI_INSERTION_PS FLAT_SKEW_PS FLAT_PATH_COUNT FLAT_TIMEOUT; do
+            FLAT_CORE_INSERTION_PS FLAT_AXI_INSERTION_PS FLAT_SKEW_PS FLAT_PATH_COUNT FLAT_TIMEOUT \
+            FLAT_MEAN_OFFSET_PS FLAT_CLOCK_SOURCES; do
   [ -n "${!name:-}" ] || fail "$name is not set"
 done
 for file in "$FLAT_TOP_NETLIST" "$FLAT_PART_NETLIST" $FLAT_SLOW_LIBS $FLAT_FAST_LIBS $FLAT_SRAM_LIBS; do
@@ -95,7 +96,7 @@ run_session() {
   FLAT_TOP_SPEF="${top_spef[$corner]}" FLAT_PART_SPEF="${part_spef[$corner]}" \
   FLAT_SDC="$FLAT_SDC_DIR/hoist_tae.$mode.sdc" FLAT_CLOCKS="$clocks" \
   FLAT_INSERTION_LIMITS="core_clk $FLAT_CORE_INSERTION_PS axi_clk $FLAT_AXI_INSERTION_PS" \
-  FLAT_SKEW_LIMIT="$FLAT_SKEW_PS" \
+  FLAT_SKEW_LIMIT="$FLAT_SKEW_PS" FLAT_OFFSET_LIMIT="$FLAT_MEAN_OFFSET_PS" \
   FLAT_REPORT="$work/$session.rpt" FLAT_FIGURES="$work/$session.fig" \
     timeout "$FLAT_TIMEOUT" "$sta_exe" -no_splash -threads 1 -exit "$script" \
     > "$work/$session.log" 2>&1

@@ -38,6 +38,8 @@ set figures    [setting FLAT_FIGURES]
 set clocks     [expr {[info exists ::env(FLAT_CLOCKS)] ? $::env(FLAT_CLOCKS) : {}}]
 set insertion_limits [expr {[llength $clocks] ? [setting FLAT_INSERTION_LIMITS] : {}}]
 set skew_limit       [expr {[llength $clocks] ? [setting FLAT_SKEW_LIMIT] : {}}]
+set offset_limit     [expr {[llength $clocks] ? [setting FLAT_OFFSET_LIMIT] : {}}]
+set clock_sources    [expr {[llength $clocks] ? [setting FLAT_CLOCK_SOURCES] : {}}]
 set session ${mode}_$corner
 set start [clock seconds]
 
@@ -304,7 +306,10 @@ if {[llength $clocks]} {
     "and the clock mux. Insertion is the largest late (max) arrival over a"
     "domain's pins. Skew is the largest late arrival minus the smallest late"
     "arrival over the same pins, so it leaves out the early/late derate. The"
-    "smallest early (min) arrival is listed for reference."
+    "smallest early (min) arrival is listed for reference. The divider"
+    "register's clock pin is the source of axi_clk and no sink of core_clk, so"
+    "it is left out, and its delay counts in axi_clk's arrivals. The mean"
+    "offset is the mean late arrival of axi_clk's pins less that of core_clk's."
   } \n]
 
   set levels {}
@@ -313,8 +318,13 @@ if {[llength $clocks]} {
   # A flat top keeps a slash in its own cell names, so the level is found
   # by walking up the hierarchy rather than from the name.
   set top_instance [sta::top_instance]
+  set sources_found {}
   foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
+    if {[string map {\\ {}} [get_full_name [$pin instance]]] in $clock_sources} {
+      lappend sources_found $name
+      continue
+    }
     set instance [$pin instance]
     while {[$instance parent] ne $top_instance} {
       set instance [$instance parent]
@@ -345,6 +355,11 @@ if {[llength $clocks]} {
   set per_part [lsort -unique [lmap instance $instances { expr {[dict exists $levels $instance] ? [dict get $levels $instance] : 0} }]]
   if {[llength $per_part] != 1 || $per_part == 0} {
     stop "the partitions do not hold the same nonzero count of register clock pins: $per_part"
+  }
+
+  puts $report_file "\nClock sources left out: $sources_found"
+  if {[llength $sources_found] != [llength $clock_sources]} {
+    stop "clock sources $clock_sources, found $sources_found"
   }
 
   puts $report_file "\nRegister clock pins that no clock reaches: [llength $unclocked]"
@@ -380,6 +395,13 @@ if {[llength $clocks]} {
     }
     figure ${clock}_insertion_ps $latest [dict get $insertion_limits $clock] ceiling
     figure ${clock}_skew_ps [expr {$latest - $soonest}] $skew_limit ceiling
+    set mean($clock) [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / [llength $entries]}]
+    puts $report_file [format "  %-26s %9.2f ps" "mean late arrival" $mean($clock)]
+  }
+  if {[info exists mean(core_clk)] && [info exists mean(axi_clk)]} {
+    set offset [expr {$mean(axi_clk) - $mean(core_clk)}]
+    puts $report_file [format "\n%-28s %9.2f ps" "axi_clk mean offset" $offset]
+    figure axi_clk_mean_offset_ps [expr {abs($offset)}] $offset_limit ceiling
   }
 }
 

@@ -127,14 +127,8 @@ proc scan_clock_domain {inst clock_net} {
   return ""
 }
 
-# One chain from scan_in to scan_out through members, ordered in bands up the
-# west half and down the east half, so that it starts and ends at the south
-# edge beside its pins.
-proc scan_stitch_chain {chain members} {
-  set block [ord::get_db_block]
-  set core  [$block getCoreArea]
-  set band  [expr {[$block getDbUnitsPerMicron] * 5}]
-
+# Members ordered in bands up the west half and down the east half
+proc scan_path_in_bands {members core band} {
   set members [lsort -integer -index 0 $members]
   set half [expr {[llength $members] / 2}]
   set west [lrange $members 0 [expr {$half - 1}]]
@@ -158,6 +152,21 @@ proc scan_stitch_chain {chain members} {
       lappend path {*}$row
       incr turn
     }
+  }
+  return $path
+}
+
+# One chain from scan_in to scan_out through members, in the order given or
+# in bands, so that it starts and ends at the south edge beside its pins.
+proc scan_stitch_chain {chain members {ordered 0}} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set band  [expr {[$block getDbUnitsPerMicron] * 5}]
+
+  if {$ordered} {
+    set path $members
+  } else {
+    set path [scan_path_in_bands $members $core $band]
   }
 
   # scan_in through a buffer to the first SI
@@ -271,6 +280,120 @@ proc scan_stitch_chains {chain_count clock_port} {
     lappend lengths "chain $chain [scan_stitch_chain $chain $members]"
   }
   utl::info FLW 977 "chains stitched: [join $lengths {, }]"
+}
+
+# Chains in the order of the clock branches: the flops of one clock gate, or
+# the free flops of one column, follow each other, so that a chain passes
+# from one branch of the tree to another only where a group ends. Groups go
+# west to east, and each is laid in rows of 5 um. The divided clock keeps a
+# chain of its own as above. column_of names a proc that gives the branch
+# column of an x in dbu.
+proc scan_branch_key {inst column_of} {
+  set net [[$inst findITerm CLK] getNet]
+  set gate free
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [[$iterm getInst] getName]
+    }
+  }
+  lassign [[$inst findITerm CLK] getAvgXY] - x y
+  return [list [$column_of $x] $gate]
+}
+
+proc scan_stitch_branches {chain_count clock_port column_of} {
+  set block     [ord::get_db_block]
+  set clock_net [scan_port_net $block $clock_port]
+  set band      [expr {[$block getDbUnitsPerMicron] * 5}]
+
+  # flops by domain and branch
+  set groups  [dict create]
+  set divided {}
+  set foreign {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set domain [scan_clock_domain $inst $clock_net]
+    lassign [$inst getLocation] x y
+    switch $domain {
+      core    { dict lappend groups [scan_branch_key $inst $column_of] [list $x $y $inst] }
+      divided { lappend divided [list $x $y $inst] }
+      default { lappend foreign [$inst getName] }
+    }
+  }
+  if {[llength $foreign] > 0} {
+    utl::error FLW 978 "[llength $foreign] scan flops not clocked by $clock_port, e.g. [lrange $foreign 0 2]"
+  }
+
+  # groups west to east by their mean x, each in rows
+  set keyed {}
+  dict for {key flops} $groups {
+    set sum 0
+    foreach flop $flops {
+      incr sum [lindex $flop 0]
+    }
+    lappend keyed [list [expr {$sum / [llength $flops]}] $key]
+  }
+  set path {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    set flops [dict get $groups [lindex $entry 1]]
+    set rows [dict create]
+    foreach flop $flops {
+      dict lappend rows [expr {[lindex $flop 1] / $band}] $flop
+    }
+    set turn 0
+    foreach row [lsort -integer [dict keys $rows]] {
+      set line [lsort -integer -index 0 [dict get $rows $row]]
+      lappend path {*}[expr {$turn % 2 ? [lreverse $line] : $line}]
+      incr turn
+    }
+  }
+  set core_chains [expr {[llength $divided] > 0 ? $chain_count - 1 : $chain_count}]
+
+  # chains in the order of their input pins along the edge
+  set order {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend order [list [lindex [scan_pin_point $block scan_in\[$chain\]] 0] $chain]
+  }
+  set order [lsort -integer -index 0 $order]
+
+  set lengths {}
+  if {[llength $divided] > 0} {
+    set sum 0
+    foreach flop $divided {
+      incr sum [lindex $flop 0]
+    }
+    set mean_x [expr {$sum / [llength $divided]}]
+    set nearest 0
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      if {abs([lindex $order $index 0] - $mean_x) < abs([lindex $order $nearest 0] - $mean_x)} {
+        set nearest $index
+      }
+    }
+    set chain [lindex $order $nearest 1]
+    set order [lreplace $order $nearest $nearest]
+    lappend lengths "chain $chain [scan_stitch_chain $chain $divided] (divided clock)"
+  }
+
+  set total [llength $path]
+  set first 0
+  set piece 0
+  set crossings 0
+  foreach entry $order {
+    set chain [lindex $entry 1]
+    incr piece
+    set last [expr {$piece * $total / $core_chains}]
+    set members [lrange $path $first [expr {$last - 1}]]
+    set first $last
+    lappend lengths "chain $chain [scan_stitch_chain $chain $members 1]"
+  }
+  set previous ""
+  foreach flop $path {
+    set key [scan_branch_key [lindex $flop 2] $column_of]
+    if {$previous ne "" && $key ne $previous} {
+      incr crossings
+    }
+    set previous $key
+  }
+  utl::info FLW 979 "chains stitched by clock branch: [join $lengths {, }]; [dict size $groups] branches, $crossings changes of branch along the path"
 }
 
 # scan_en goes through one buffer at the pin, like the other inputs. Port

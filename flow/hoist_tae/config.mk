@@ -92,9 +92,10 @@ export POST_PDN_TCL = $(TOP_DIR)/check_grid.tcl
 export TOP_BUMP_PITCH_UM = 50
 export TOP_BUMP_PAD_UM   = 16
 
-# Grid estimate at the typical supply, each partition at virus power
+# Grid estimate at the typical supply, each partition at the power that its
+# sign-off measured under the virus load (run P15)
 export TOP_IR_VOLTS = 0.70
-export TOP_PART_MW  = 21
+export TOP_PART_MW  = 39.78
 
 # ------------------------------------------------------------------------------
 # Pins and placement
@@ -114,24 +115,22 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/check_grid.tcl
 # Clock tree and repair
 # ------------------------------------------------------------------------------
 
-# A tree of BUFx12 estimated on M5 for the top's registers. The partitions,
-# the divider and the register tree's root hang on a trunk of the same
-# buffers, 70 um apart, which the tree hooks build.
+# The builder makes one tree for each column's registers and one for its clock
+# gates, and a tree below each gate, all of BUFx12 estimated on M5. The trunk
+# from the north pin to the four column points, which also drives the
+# partitions and the divider, is built by the tree hooks of BUFx16f 100 um
+# apart, one stage fewer than at 70 um.
 export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL          = $(TOP_DIR)/pre_cts.tcl
-export TOP_TRUNK_BUFFER     = BUFx12_ASAP7_75t_L
-export TOP_TRUNK_SEGMENT_UM = 70
+export TOP_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_L
+export TOP_TRUNK_SEGMENT_UM = 100
 export TOP_PAD_BUFFER       = BUFx4_ASAP7_75t_L
+export TOP_CENTRE_HALF_UM   = 35
 export PART_VIEWS
 
 # Port budgets follow the tree, so the SDC is read again once it is built.
-# With both corners loaded, OpenSTA times axi_clk_out's latency at the slow
-# corner against fast data on the AXI outputs, and repair after global
-# routing spent 850 buffers on that 325 ps hold miss without moving it. The
-# repair after the tree stands, and sign-off times the ports one corner at a
-# time.
+# The repairs after the tree run in sessions of one corner each (rules.mk).
 export HOLD_SLACK_MARGIN     ?= 20
-export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 export TOP_SDC_FILE           = $(SDC_FILE)

@@ -32,23 +32,6 @@ proc box_centre {name} {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Mean of the early and late arrival at the slow corner, in ps, of the rising
-# clock at each pin named.
-proc pin_arrival {names} {
-  sta::worst_slack_cmd max
-  set sum 0.0
-  foreach name $names {
-    set vertex [lindex [[get_pins $name] vertices] 0]
-    set found [::clock_arrival::at_vertex $vertex rise]
-    if {![dict exists $found core_clk slow]} {
-      utl::error FLW 946 "no slow core_clk arrival at $name: $found"
-    }
-    set seconds [dict get $found core_clk slow]
-    set sum [expr {$sum + [sta::time_sta_ui $seconds]}]
-  }
-  return [expr {$sum / [llength $names]}]
-}
-
 proc update_estimate {} {
   estimate_parasitics -placement
 }
@@ -68,27 +51,43 @@ foreach column {0 1 2 3} {
 puts [format "Trunk: pin at y %.1f, spine centre at (%.1f, %.1f) um" $pin_y $centre_x $spine_y]
 
 # ------------------------------------------------------------------------------
+# Drivers held through the tree
+# ------------------------------------------------------------------------------
+
+foreach name $::held_drivers {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]]} {
+    utl::error FLW 939 "the tree builder copied [$inst getName]"
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Trunk from the north pin to the spine centre
 # ------------------------------------------------------------------------------
 
 set segment $::env(TOP_TRUNK_SEGMENT_UM)
 set port_net [[$block findBTerm core_clk] getNet]
 
-# What the tree builder left on the port net is the register tree's root.
-set register_roots {}
-set root_x 0.0
-set root_y 0.0
+# The core_clk roots of the tree hook, and the copies that the builder made
+# of some of them, are all that is left on the port net. Each is fed from its
+# column point or the centre below.
+set roots {}
 foreach iterm [$port_net getITerms] {
-  lappend register_roots $iterm
-  lassign [$iterm getAvgXY] - x y
-  set root_x [expr {$root_x + $x / double($dbu)}]
-  set root_y [expr {$root_y + $y / double($dbu)}]
-  puts [format "Register tree root [[$iterm getInst] getName] at (%.1f, %.1f) um" \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set name [[$iterm getInst] getName]
+  if {![regexp {(?:^|_)core_clk_\w+?_(\w+)_root$} $name -> column] ||
+      [lsearch -exact $::branch_roots [regsub {^clone_\d+_} $name {}]] < 0} {
+    utl::error FLW 956 "core_clk drives $name/[[$iterm getMTerm] getName] besides the roots"
+  }
   $iterm disconnect
+  lappend roots [list $name $column]
 }
-set root_x [expr {$root_x / [llength $register_roots]}]
-set root_y [expr {$root_y / [llength $register_roots]}]
+foreach name $::branch_roots {
+  if {[string match core_clk_* $name] && [lsearch -exact -index 0 $roots $name] < 0} {
+    utl::error FLW 955 "$name is not on core_clk after the tree"
+  }
+}
 
 # Pins that the tree hook took off core_clk
 set divider_pins {}
@@ -117,44 +116,36 @@ set centre_net $net
 
 # West and east legs of equal length to the midpoints between columns, then
 # one segment to each column point, which drives the two partitions there.
-set ::partition_pins {}
+# upstream(COLUMN) lists the trunk nets from the branch's own net to the pin.
+array unset ::partition_pins
+set upstream(centre) [lreverse $trunk_nets]
 foreach side {west east} pair {{0 1} {2 3}} {
   lassign $pair near far
   set middle_x [expr {($column_x($near) + $column_x($far)) / 2.0}]
   set leg [expr {$middle_x - $centre_x}]
   set steps [expr {int(ceil(abs($leg) / $segment))}]
   set net $centre_net
+  set leg_nets {}
   for {set index 1} {$index <= $steps} {incr index} {
     set x [expr {$centre_x + $index * $leg / $steps}]
     set net [clock_buffer core_clk_${side}_$index $trunk_master $x $spine_y $net]
+    set leg_nets [linsert $leg_nets 0 $net]
   }
   foreach column $pair {
     set column_net [clock_buffer core_clk_column_$column $trunk_master $column_x($column) $spine_y $net]
+    set upstream($column) [concat [list $column_net] $leg_nets $upstream(centre)]
     foreach part [list $column [expr {$column + 4}]] {
       [[$block findInst u_part$part] findITerm core_clk] connect $column_net
-      lappend ::partition_pins u_part$part/core_clk
+      lappend ::partition_pins($column) u_part$part/core_clk
     }
   }
 }
 
-# ------------------------------------------------------------------------------
-# Register tree delayed to the partitions' flops
-# ------------------------------------------------------------------------------
-
-# The register tree is fed from the latest net of the trunk at which the top's
-# registers are not later than the partitions' flops, through a pad of buffers
-# beside the tree's root whose length brings them to the partitions' mean
-# arrival at the slow corner.
-set register_net [odb::dbNet_create $block core_clk_registers]
-$register_net setSigType CLOCK
-set pad_driver [odb::dbInst_create $block $pad_master core_clk_pad_0]
-$pad_driver setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
-$pad_driver setPlacementStatus PLACED
-[$pad_driver findITerm Y] connect $register_net
-foreach iterm $register_roots {
-  $iterm connect $register_net
+foreach entry $roots {
+  lassign $entry name column
+  [[$block findInst $name] findITerm A] connect [lindex $upstream($column) 0]
+  set tap($name) 0
 }
-[$pad_driver findITerm A] connect $centre_net
 foreach iterm $divider_pins {
   $iterm connect $centre_net
 }
@@ -163,15 +154,289 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 
-set part_file [file join $::env(PART_VIEWS) tae_partition_slow.insertion]
-set ::part_insertion [string trim [read [open $part_file]]]
+# ------------------------------------------------------------------------------
+# Branch balance
+# ------------------------------------------------------------------------------
 
-# ps by which the top's registers are earlier than the partitions' flops
-proc register_lead {} {
+# Every core_clk branch is brought to the late arrival at the slow corner of
+# the partitions' flops at its column: the column's pins plus the partition's
+# own mean late insertion, written with its views. The centre branch takes the
+# mean of the two inner columns. The partition's figure is taken with a trunk
+# buffer driving its pin, whose delay the top's pin arrival holds already.
+set part_file [open [file join $::env(PART_VIEWS) tae_partition_slow.late]]
+lassign [string trim [read $part_file]] ::part_late ::part_latest
+close $part_file
+puts [format "Partition from its pin, late at the slow corner: mean %.1f ps, latest %.1f ps" \
+  $::part_late $::part_latest]
+
+# Head of a register's branch: the clock gate, root or mux at the head of its
+# clock net, through the builder's buffers and the pads
+proc branch_head {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 48} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {![string match BUF* [[$driver getMaster] getName]] ||
+        [regexp {_root$} [$driver getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set ::branch_pins [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} continue
+  set head [branch_head [$inst findITerm [$pin port_name]]]
+  if {$head ne ""} {
+    dict lappend ::branch_pins $head $pin
+  }
+}
+
+# Late arrival at the slow corner, in ps, of the rising clock at a pin
+proc late_arrival {pin clock} {
+  set found [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+  set key [list $clock slow rise]
+  if {![dict exists $found $key]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $found $key]]
+}
+
+# Mean late arrival of each branch's registers
+proc branch_means {clock} {
   update_estimate
-  set target [expr {[pin_arrival $::partition_pins] + $::part_insertion}]
-  set registers [mean_clock_arrival core_clk slow]
-  return [list [expr {$target - $registers}] $target $registers]
+  sta::worst_slack_cmd max
+  set means [dict create]
+  dict for {head pins} $::branch_pins {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+      set time [late_arrival $pin $clock]
+      if {$time ne ""} {
+        set sum [expr {$sum + $time}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set means $head [expr {$sum / $count}]
+    }
+  }
+  return $means
+}
+
+proc column_target {column} {
+  sta::worst_slack_cmd max
+  if {$column eq "centre"} {
+    return [expr {([column_target 1] + [column_target 2]) / 2.0}]
+  }
+  set sum 0.0
+  foreach name $::partition_pins($column) {
+    set sum [expr {$sum + [late_arrival [get_pins $name] core_clk]}]
+  }
+  return [expr {$sum / [llength $::partition_pins($column)] + $::part_late}]
+}
+
+# A pad of buffers in front of a branch's input pin, beside it, fed from net
+proc set_pad {head iterm net length} {
+  set pad_master [[ord::get_db] findMaster $::env(TOP_PAD_BUFFER)]
+  set block [ord::get_db_block]
+  set name [string map {\\ {} / _} $head]
+  for {set index 1} {[set old [$block findInst ${name}_pad_$index]] ne "NULL"} {incr index} {
+    set output [[$old findITerm Y] getNet]
+    odb::dbInst_destroy $old
+    odb::dbNet_destroy $output
+  }
+  $iterm disconnect
+  $iterm connect $net
+  lassign [$iterm getAvgXY] - x y
+  set dbu [$block getDbUnitsPerMicron]
+  for {set index 1} {$index <= $length} {incr index} {
+    set net [clock_buffer ${name}_pad_$index $pad_master [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu) + $index * 0.27}] [$iterm getNet]]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Branches: each root with its input pin, the branches below it and their
+# column. A register root is its own branch, a gate root has one a gate.
+set ::gate_pins [dict create]
+set members [dict create]
+set feed [dict create]
+foreach entry $roots {
+  dict set members [lindex $entry 0] {}
+}
+dict for {head pins} $::branch_pins {
+  set inst [$block findInst $head]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set root [branch_head [$inst findITerm CLK]]
+    if {[string match core_clk_gates_* $root]} {
+      dict lappend members $root $head
+      dict set ::gate_pins $head [$inst findITerm CLK]
+      dict set feed $head [[$inst findITerm CLK] getNet]
+    }
+  } elseif {[string match core_clk_registers_* $head]} {
+    dict lappend members $head $head
+  }
+}
+utl::info FLW 957 "[llength $roots] core_clk roots, [dict size $::gate_pins] gated branches"
+
+# Each round lengthens or shortens a root's pad until its latest branch,
+# without the branch's own pad, is no later than the target and less than
+# one pad before it, and pads each gated branch below a settled root up to
+# the target. A root whose latest
+# branch is more than 20 ps late without a pad moves to an earlier trunk
+# net, which loads that net, so it is the last resort. A pad is added where it brings a branch nearer, so a branch
+# ends within about 0.6 of a pad's delay below its target.
+set step 25.0
+set pads [dict create]
+foreach entry $roots {
+  dict set pads [lindex $entry 0] 0
+}
+dict for {head iterm} $::gate_pins {
+  dict set pads $head 0
+}
+
+proc pad_change {early step} {
+  return [expr {int(floor($early / $step + 0.4))}]
+}
+
+for {set round 1} {$round <= 8} {incr round} {
+  set means [branch_means core_clk]
+  foreach column {0 1 centre 2 3} {
+    set target($column) [column_target $column]
+  }
+  set changed 0
+  set worst 0.0
+  set report {}
+  foreach entry $roots {
+    lassign $entry root column
+    set iterm [[$block findInst $root] findITerm A]
+    set latest ""
+    foreach head [dict get $members $root] {
+      if {![dict exists $means $head]} continue
+      set own [expr {[dict get $means $head] - ($head eq $root ? 0 : [dict get $pads $head] * $step)}]
+      if {$latest eq "" || $own > $latest} {
+        set latest $own
+      }
+    }
+    if {$latest eq ""} continue
+    set early [expr {$target($column) - $latest}]
+    set length [dict get $pads $root]
+    set settled 1
+    if {$early < -20.0 && $length == 0 && $tap($root) < [llength $upstream($column)] - 1} {
+      incr tap($root)
+      set_pad $root $iterm [lindex $upstream($column) $tap($root)] 0
+      lappend report "$root to trunk net $tap($root)"
+      set settled 0
+    } elseif {($early < -5.0 && $length > 0) || $early > $step} {
+      set wanted [expr {max(0, $length + ($early < 0 ? -1 : [pad_change $early $step]))}]
+      if {$wanted != $length} {
+        set_pad $root $iterm [lindex $upstream($column) $tap($root)] $wanted
+        dict set pads $root $wanted
+        lappend report "$root pad $wanted"
+        set settled 0
+      }
+    }
+    if {!$settled} {
+      incr changed
+      continue
+    }
+    foreach head [dict get $members $root] {
+      if {![dict exists $means $head]} continue
+      set early [expr {$target($column) - [dict get $means $head]}]
+      set worst [expr {max($worst, abs($early))}]
+      if {![dict exists $::gate_pins $head]} continue
+      set length [dict get $pads $head]
+      set wanted [expr {max(0, $length + [pad_change $early $step])}]
+      if {$wanted != $length} {
+        set_pad $head [dict get $::gate_pins $head] [dict get $feed $head] $wanted
+        dict set pads $head $wanted
+        incr changed
+      }
+    }
+  }
+  puts [format "Balance round %d: targets %.1f %.1f %.1f %.1f %.1f ps, worst settled branch off by %.1f ps, %d changes %s" \
+    $round $target(0) $target(1) $target(centre) $target(2) $target(3) $worst $changed [join $report {, }]]
+  if {$changed == 0} break
+}
+set means [branch_means core_clk]
+set late_branches {}
+foreach entry $roots {
+  lassign $entry root column
+  puts [format "%-28s trunk net %d, pad %2d, target %.1f ps" $root $tap($root) [dict get $pads $root] [column_target $column]]
+  foreach head [dict get $members $root] {
+    if {![dict exists $means $head]} continue
+    set off [expr {[dict get $means $head] - [column_target $column]}]
+    puts [format "    %-48s %4d pins, pad %2d, mean %.1f ps (%+.1f)" $head \
+      [llength [dict get $::branch_pins $head]] [dict get $pads $head] [dict get $means $head] $off]
+    if {abs($off) > 15.0} {
+      lappend late_branches $head
+    }
+  }
+}
+if {[llength $late_branches]} {
+  utl::warn FLW 958 "[llength $late_branches] core_clk branches more than 15 ps off their target: $late_branches"
+}
+
+# AXI branches
+# The AXI register root and each AXI clock gate are padded up to the latest
+# of them. The divider's tap is then the latest trunk net at which axi_clk's
+# registers are not later than core_clk's, and a pad of its own beside the
+# divider brings them to core_clk's mean.
+set axi_heads {}
+dict for {head pins} $::branch_pins {
+  set inst [$block findInst $head]
+  if {$head eq "axi_clk_registers_root"} {
+    lappend axi_heads [list $head [$inst findITerm A]]
+  } elseif {[string match ICG* [[$inst getMaster] getName]] &&
+            [string match *u_clock_mux [branch_head [$inst findITerm CLK]]]} {
+    lappend axi_heads [list $head [$inst findITerm CLK]]
+  }
+}
+set axi_net [[[$block findInst {u_divider\/u_clock_mux}] findITerm Y] getNet]
+set means [branch_means axi_clk]
+set axi_target [tcl::mathfunc::max {*}[lmap entry $axi_heads { dict get $means [lindex $entry 0] }]]
+for {set round 1} {$round <= 4} {incr round} {
+  set changed 0
+  foreach entry $axi_heads {
+    lassign $entry head iterm
+    if {![dict exists $pads $head]} {
+      dict set pads $head 0
+      dict set feed $head [$iterm getNet]
+    }
+    set length [dict get $pads $head]
+    set wanted [expr {max(0, $length + [pad_change [expr {$axi_target - [dict get $means $head]}] $step])}]
+    if {$wanted != $length} {
+      set_pad $head $iterm [dict get $feed $head] $wanted
+      dict set pads $head $wanted
+      incr changed
+    }
+  }
+  set means [branch_means axi_clk]
+  puts [format "AXI balance round %d: target %.1f ps, %d pads changed" $round $axi_target $changed]
+  if {$changed == 0} break
+}
+set means [branch_means axi_clk]
+foreach entry $axi_heads {
+  set head [lindex $entry 0]
+  puts [format "    %-48s %4d pins, pad %2d, mean %.1f ps" $head \
+    [llength [dict get $::branch_pins $head]] [dict get $pads $head] [dict get $means $head]]
+}
+
+proc axi_lead {} {
+  update_estimate
+  return [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
 }
 
 proc move_pins {pins net} {
@@ -181,60 +446,21 @@ proc move_pins {pins net} {
   }
 }
 
-for {set tap [expr {[llength $trunk_nets] - 1}]} {$tap >= 0} {incr tap -1} {
-  move_pins [list [$pad_driver findITerm A]] [lindex $trunk_nets $tap]
-  lassign [register_lead] early target registers
-  puts [format "Tap on trunk net %d: partitions' flops at %.1f ps, top registers at %.1f ps" \
-    $tap $target $registers]
-  if {$early >= -5.0} break
-}
-if {$early < -25.0} {
-  utl::error FLW 943 [format "top registers %.1f ps after the partitions' flops from the pin" [expr {-$early}]]
-}
-set feed_nets [lrange $trunk_nets 0 $tap]
-
-# One buffer more in the pad while the registers are early by more than half
-# a buffer's delay
-set step 0.0
-for {set pads 1} {$pads <= 40} {incr pads} {
-  if {$early < 0.5 * $step} break
-  set input [[$pad_driver findITerm A] getNet]
-  set pad_net [clock_buffer core_clk_pad_$pads $pad_master $root_x \
-    [expr {$root_y + $pads * 0.27}] $input]
-  move_pins [list [$pad_driver findITerm A]] $pad_net
-  lappend feed_nets $pad_net
-  lassign [register_lead] later target registers
-  puts [format "Pad of %2d: partitions' flops at %.1f ps, top registers at %.1f ps" \
-    $pads $target $registers]
-  set step [expr {$early - $later}]
-  set early $later
-}
-if {abs($early) > 25.0} {
-  utl::error FLW 948 [format "top registers off the partitions' flops by %.1f ps" $early]
-}
-
-# The divider's tap is the latest feed net at which axi_clk's registers are
-# not later than core_clk's. From the last one, a pad of its own beside the
-# divider brings them to core_clk's mean.
-proc axi_lead {} {
-  update_estimate
-  return [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
-}
-
+set feed_nets $trunk_nets
 for {set divider_tap [expr {[llength $feed_nets] - 1}]} {$divider_tap >= 0} {incr divider_tap -1} {
   move_pins $divider_pins [lindex $feed_nets $divider_tap]
   set early [axi_lead]
-  puts [format "Divider on feed net %2d: axi_clk registers %.1f ps before core_clk's" $divider_tap $early]
+  puts [format "Divider on trunk net %2d: axi_clk registers %.1f ps before core_clk's" $divider_tap $early]
   if {$early >= -10.0} break
 }
 if {$divider_tap < 0} {
-  utl::error FLW 949 "axi_clk registers later than core_clk's from every feed net"
+  utl::error FLW 949 "axi_clk registers later than core_clk's from every trunk net"
 }
 
 lassign [[lindex $divider_pins 0] getAvgXY] - divider_x divider_y
-set step 0.0
+set divider_step 0.0
 set divider_pads 0
-while {$divider_tap == [llength $feed_nets] - 1 && $early >= 0.5 * $step && $divider_pads < 40} {
+while {$early >= 0.5 * $divider_step && $divider_pads < 40} {
   incr divider_pads
   set pad_net [clock_buffer core_clk_divider_pad_$divider_pads $pad_master \
     [expr {$divider_x / double($dbu)}] [expr {$divider_y / double($dbu) + $divider_pads * 0.27}] \
@@ -242,7 +468,7 @@ while {$divider_tap == [llength $feed_nets] - 1 && $early >= 0.5 * $step && $div
   move_pins $divider_pins $pad_net
   set later [axi_lead]
   puts [format "Divider pad of %2d: axi_clk registers %.1f ps before core_clk's" $divider_pads $later]
-  set step [expr {$early - $later}]
+  set divider_step [expr {$early - $later}]
   set early $later
 }
 if {abs($early) > 25.0} {
@@ -316,21 +542,16 @@ utl::info FLW 945 "axi_clk_out from [$leaf getName], [expr {$nearest / $dbu}] um
 global_connect
 read_sdc $::env(TOP_SDC_FILE)
 update_estimate
-puts [format "Register tree on trunk net %d and %d pad buffers, divider on feed net %d and %d pad buffers" \
-  $tap [expr {[llength $feed_nets] - $tap - 1}] $divider_tap $divider_pads]
-puts [format "Partition clock pins at %.1f ps, top registers at %.1f ps, AXI registers at %.1f ps" \
-  [pin_arrival $::partition_pins] [mean_clock_arrival core_clk slow] [mean_clock_arrival axi_clk slow]]
+puts [format "Divider on trunk net %d and %d pad buffers" $divider_tap $divider_pads]
+foreach column {0 1 2 3} {
+  puts [format "Column %d: partition pins at %.1f ps, partitions' flops at %.1f ps (late, slow)" $column \
+    [expr {[column_target $column] - $::part_late}] [column_target $column]]
+}
+puts [format "Mean arrival at the slow corner: core_clk %.1f ps, axi_clk %.1f ps" \
+  [mean_clock_arrival core_clk slow] [mean_clock_arrival axi_clk slow]]
 report_clock_latency -include_internal_latency
-
-# Every shift path between flops on different branches of the tree needs hold
-# buffers, more than the resizer's default cap of a fifth of the instances.
-repair_timing_helper -max_buffer_percent 40
 
 detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
-
-report_worst_slack -max
-report_worst_slack -min
-report_tns

@@ -3,7 +3,9 @@
 # ==============================================================================
 
 source flow/common/scan_insert.tcl
-scan_stitch_chains 8 core_clk
+source flow/hoist_tae/columns.tcl
+
+scan_stitch_branches 8 core_clk clock_column
 scan_buffer_enable
 
 # Buffers that the chains add have no supply pins connected.

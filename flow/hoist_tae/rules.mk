@@ -42,16 +42,67 @@ top-floorplan:
 top-place:
 	$(TOP_ORFS) place
 
-.PHONY: top-cts top-route top-final
-top-cts:
-	$(TOP_ORFS) cts
+# Timing repair after the tree and after global routing runs with one corner
+# loaded a session: setup and slew at the slow corner, then hold at the fast.
+TOP_REPAIR = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/repair_corner.tcl
 
-top-route:
+.PHONY: top-cts top-grt top-route top-final
+top-cts: $(TOP_RESULTS)/4_cts.repaired
+
+$(TOP_RESULTS)/4_1_cts.odb: FORCE
+	$(TOP_ORFS) $@
+
+$(TOP_RESULTS)/4_2_cts_setup.odb: $(TOP_RESULTS)/4_1_cts.odb $(TOP_DIR)/repair_corner.tcl
+	$(TOP_REPAIR) RUN_LOG_NAME_STEM=4_2_cts_setup CORNERS=slow \
+	  TOP_REPAIR_KIND=setup TOP_REPAIR_STAGE=cts \
+	  TOP_REPAIR_IN=4_1_cts.odb TOP_REPAIR_SDC=4_cts.sdc TOP_REPAIR_OUT=4_2_cts_setup.odb
+
+$(TOP_RESULTS)/4_3_cts_hold.odb: $(TOP_RESULTS)/4_2_cts_setup.odb
+	$(TOP_REPAIR) RUN_LOG_NAME_STEM=4_3_cts_hold CORNERS=fast \
+	  TOP_REPAIR_KIND=hold TOP_REPAIR_STAGE=cts \
+	  TOP_REPAIR_IN=4_2_cts_setup.odb TOP_REPAIR_SDC=4_cts.sdc TOP_REPAIR_OUT=4_3_cts_hold.odb
+
+# The repaired tree stage stands in for the flow's 4_cts.odb, which global
+# routing reads.
+$(TOP_RESULTS)/4_cts.repaired: $(TOP_RESULTS)/4_3_cts_hold.odb
+	$(TOP_ORFS) $(TOP_RESULTS)/4_cts.odb
+	cp $< $(TOP_RESULTS)/4_cts.odb
+	touch $@
+
+# Global routing and its repair at the slow corner, then a session at the
+# fast corner that routes again and repairs hold.
+top-grt: $(TOP_RESULTS)/5_1_grt.repaired
+
+$(TOP_RESULTS)/5_1_grt.repaired: $(TOP_RESULTS)/4_cts.repaired
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb CORNERS=slow
+	$(TOP_REPAIR) RUN_LOG_NAME_STEM=5_1_grt_hold CORNERS=fast \
+	  TOP_REPAIR_KIND=hold TOP_REPAIR_STAGE=grt \
+	  TOP_REPAIR_IN=5_1_grt.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_1_grt.odb
+	touch $@
+
+# What is left after detailed routing is repaired on extracted parasitics,
+# setup and slew at the slow corner and then hold at the fast, each session
+# routing again what it changed.
+TOP_ECO = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_corner.tcl
+
+$(TOP_RESULTS)/5_2_route.eco: $(TOP_RESULTS)/5_1_grt.repaired $(TOP_DIR)/eco_corner.tcl
+	$(TOP_ORFS) $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco_setup CORNERS=slow TOP_REPAIR_KIND=setup \
+	  TOP_REPAIR_IN=5_2_route.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_setup.odb
+	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco_hold CORNERS=fast TOP_REPAIR_KIND=hold \
+	  TOP_REPAIR_IN=5_2_route_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_hold.odb
+	cp $(TOP_RESULTS)/5_2_route_hold.odb $(TOP_RESULTS)/5_2_route.odb
+	touch $@
+
+top-route: $(TOP_RESULTS)/5_2_route.eco
 	$(TOP_ORFS) route
 
 # fill, 6_final.odb and 6_final.gds
-top-final:
+top-final: top-route
 	$(TOP_ORFS) finish
+
+.PHONY: FORCE
+FORCE:
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -130,7 +130,10 @@ export PART_VIEWS
 
 # Port budgets follow the tree, so the SDC is read again once it is built.
 # The repairs after the tree run in sessions of one corner each (rules.mk).
-export HOLD_SLACK_MARGIN     ?= 20
+# With a hold margin of 20 ps the fast session after the tree put 9,152
+# buffers on 9,408 endpoints, most of them shift paths within one branch at
+# -16 to +20 ps. What the routed wires leave is repaired after routing.
+export HOLD_SLACK_MARGIN     ?= 5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 export TOP_SDC_FILE           = $(SDC_FILE)

@@ -294,9 +294,10 @@ utl::info FLW 957 "[llength $roots] core_clk roots, [dict size $::gate_pins] gat
 # Each round lengthens or shortens a root's pad until its latest branch,
 # without the branch's own pad, is no later than the target and less than
 # one pad before it, and pads each gated branch below a settled root up to
-# the target. A root whose latest
-# branch is more than 20 ps late without a pad moves to an earlier trunk
-# net, which loads that net, so it is the last resort. A pad is added where it brings a branch nearer, so a branch
+# the target. A gate whose registers are more than 15 ps late without a pad
+# takes its clock from the column point itself, ahead of the gate root and
+# its tree. Roots stay on their column point, because a longer wire on an
+# earlier trunk net makes every later sink later too. A pad is added where it brings a branch nearer, so a branch
 # ends within about 0.6 of a pad's delay below its target.
 set step 25.0
 set pads [dict create]
@@ -334,12 +335,7 @@ for {set round 1} {$round <= 8} {incr round} {
     set early [expr {$target($column) - $latest}]
     set length [dict get $pads $root]
     set settled 1
-    if {$early < -20.0 && $length == 0 && $tap($root) < [llength $upstream($column)] - 1} {
-      incr tap($root)
-      set_pad $root $iterm [lindex $upstream($column) $tap($root)] 0
-      lappend report "$root to trunk net $tap($root)"
-      set settled 0
-    } elseif {($early < -5.0 && $length > 0) || $early > $step} {
+    if {($early < -5.0 && $length > 0) || $early > $step} {
       set wanted [expr {max(0, $length + ($early < 0 ? -1 : [pad_change $early $step]))}]
       if {$wanted != $length} {
         set_pad $root $iterm [lindex $upstream($column) $tap($root)] $wanted
@@ -358,6 +354,13 @@ for {set round 1} {$round <= 8} {incr round} {
       set worst [expr {max($worst, abs($early))}]
       if {![dict exists $::gate_pins $head]} continue
       set length [dict get $pads $head]
+      if {$early < -15.0 && $length == 0 && [dict get $feed $head] ne [lindex $upstream($column) 0]} {
+        dict set feed $head [lindex $upstream($column) 0]
+        set_pad $head [dict get $::gate_pins $head] [dict get $feed $head] 0
+        lappend report "[string map {\\ {}} $head] to the column point"
+        incr changed
+        continue
+      }
       set wanted [expr {max(0, $length + [pad_change $early $step])}]
       if {$wanted != $length} {
         set_pad $head [dict get $::gate_pins $head] [dict get $feed $head] $wanted

@@ -31,6 +31,66 @@ if {[llength $::trunk_loads] != 10} {
   utl::error FLW 942 "expected the 8 partitions, the divider and its mux on core_clk"
 }
 
+# Gates across columns
+# A clock gate whose registers lie under more than one column point gets a
+# copy for each further column, at the centre of its registers there, with
+# the same inputs. Left whole, its tree spans the spine and its registers came up to
+# 240 ps after the rest.
+set copies 0
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm CLK] getNet] ne $clock_net} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set groups [dict create]
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    dict lappend groups [clock_column $x] $iterm
+  }
+  lassign [[$inst findITerm CLK] getAvgXY] - gate_x gate_y
+  set own [clock_column $gate_x]
+  if {![dict exists $groups $own]} {
+    set own [lindex [dict keys $groups] 0]
+  }
+  dict for {column members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] - x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {round($sum_x / [llength $members])}]
+    set centre_y [expr {round($sum_y / [llength $members])}]
+
+    # A gate more than 30 um from its registers drives the wire to their tree
+    # on its own, so it moves to their centre.
+    if {$column eq $own} {
+      if {abs($centre_x - $gate_x) + abs($centre_y - $gate_y) > 30 * [$block getDbUnitsPerMicron]} {
+        $inst setLocation $centre_x $centre_y
+        incr moved
+      }
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$column]
+    $copy setLocation $centre_x $centre_y
+    $copy setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gated getName]_$column]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr copies
+  }
+}
+utl::info FLW 938 "$copies copies of clock gates for registers in further columns, $moved gates moved to their registers"
+
 # Sinks by branch
 # Each of the top's registers and clock gates goes to the branch of its place:
 # a column point or the centre. Each branch has a root for its registers and

@@ -8,7 +8,9 @@ Hoist-TAE design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. A second review
-of the plan added five cases (S1 to S5). Each fault that held is listed in the
+of the plan added five cases (S1 to S5). The clock closure change of the top
+was reviewed twice: its plan (C1 to C4), and the scripts of the new trees by
+a reviewer with no part in their design (T1 to T14, section 2). Each fault that held is listed in the
 following table with its fix and the test or run that covers it. Bench runs
 are named by their plusargs (``test=NAME``), as the sign-off reports them.
 
@@ -158,3 +160,158 @@ are named by their plusargs (``test=NAME``), as the sign-off reports them.
      - A pass lasts max(n_re, 2 x LANES + 2) cycles, with zero samples in the
        gap.
      - test=short (n_re = 6)
+   * - C1
+     - Counted as a core_clk sink inside the 100 ps window, the divider
+       register would sit near 470 ps, and its clock-to-output, the mux and
+       the AXI tree would put the latest AXI register near 832 ps, over the
+       715 ps limit.
+     - serious
+     - The divider's clock pin is the source of axi_clk, not a sink of
+       core_clk. Its delay counts in axi_clk's insertion, and the flat-timing
+       script leaves it out of core_clk's figures.
+     - flat-timing insertion and skew per domain (run T06)
+   * - C2
+     - A divider tapped inside the window makes every AXI register 130 to
+       160 ps later than core_clk's mean, so core_clk to axi_clk paths need
+       hold buffers and axi_clk to core_clk setup loses as much.
+     - serious
+     - The divider stays tapped early, and the mean arrival of axi_clk's
+       registers must lie within 15 ps of core_clk's (section 4.1 of the
+       specification).
+     - flat-timing axi_clk mean offset, at SS and FF in both modes (run T06)
+   * - C3
+     - The insertion budget was worked from mean latencies (305 ps to the
+       pins, 253 ps inside), while the limit judges the late arrival at the
+       latest sink.
+     - moderate
+     - Budgets in late arrival against the latest sink, SRAM clock pins
+       included, and a trunk one stage shorter.
+     - flat-timing insertion (run T06)
+   * - C4
+     - The top's trees were balanced to the view's mean insertion of
+       225.9 ps, 27 ps short of the 253 ps that sign-off reports.
+     - moderate
+     - Traced: the view's figure was the mean of early and late arrival
+       without a driver on the pin. The views now also give the late mean
+       (251.8 ps) and the latest sink (274.4 ps) from the pin, driven by a
+       trunk buffer, and the trees are balanced to the late mean.
+     - part-abstract log of run P16, flat-timing skew (run T06)
+
+2. Review of the clock trees
+============================
+
+The scripts of the top's new trees (tree hooks, one-corner repair sessions,
+ECO stage and branch-ordered scan chains) were reviewed before their first
+full run by a reviewer with no part in their design. Each finding is listed
+in the following table with what became of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Outcome
+     - Cover
+   * - T1
+     - The post-tree hook stopped on two Tcl errors before any balancing
+       (a partition-pin list reused as an array, a pin method that this
+       OpenROAD lacks).
+     - serious
+     - Held. Both fixed before the first run.
+     - tree stage log of run T06
+   * - T2
+     - The balancing loop used a fixed pad step of 15 ps against a real one
+       of about 25 ps, so it overshot and could oscillate without an error.
+     - serious
+     - Held, and seen: a root's pad toggled for eight rounds. The step is
+       25 ps, a pad is added only where it brings a branch nearer, a root
+       counts its gated branches without their own pads, and every branch
+       more than 15 ps off its target is listed by a warning.
+     - tree stage log of run T06
+   * - T3
+     - A gated branch later than its target could not be pulled in, and
+       nothing reported it (wide gates such as the first profile spine
+       stage, 128 registers across about 300 um).
+     - serious
+     - Held, and worse than predicted: such branches came 145 to 385 ps
+       late. A gate is copied for each column that holds its registers, a
+       gate far from its registers moves to them, and a gate still late by
+       more than 15 ps takes its clock from the column point. Moving roots
+       to earlier trunk nets was tried and dropped, because the longer wires
+       delayed every later sink by up to 100 ps.
+     - tree stage log of run T06, flat-timing skew
+   * - T4
+     - axi_clk's five gated branches were not balanced, so the AXI skew and
+       the port-register bar were at risk.
+     - serious
+     - Held. The AXI registers get a root of their own below the clock mux,
+       and it and each AXI gate are padded to the latest of them.
+     - flat-timing axi_clk skew, sign-off clocks
+   * - T5
+     - The one-corner split repaired hold after routing at the fast corner
+       only, and slow-corner hold never.
+     - moderate
+     - Held. The slow sessions repair setup and hold, the fast ones hold.
+     - sign-off slack at SS and FF
+   * - T6
+     - axi_clk_out against the core_clk mean could miss hold by 20 to 30 ps
+       from the derates on the unshared clock path.
+     - moderate
+     - Open until the routed sign-off of run T06.
+     - sign-off slack, port items
+   * - T7
+     - The centre logic split between the column 1 and column 2 trees
+       shares only the trunk to the spine centre, which costs setup and hold
+       on the refinement loop.
+     - moderate
+     - Held. A centre branch fed from the spine centre takes every register
+       within 35 um of the centre channel.
+     - flat timing at SS and FF
+   * - T8
+     - Balancing uses placement estimates only, while the partitions'
+       figures come from routed views.
+     - moderate
+     - Held, not fixed. The routed arrivals are measured by flat timing and
+       recorded against the estimate in the run record.
+     - run T06 record
+   * - T9
+     - The ECO stage repeats the standalone incremental routing that
+       crashed in run T05.
+     - moderate
+     - Open until run T06 reaches the ECO stage.
+     - ECO logs of run T06
+   * - T10
+     - The plan's margin of 30 ps was worked from the partition's mean, not
+       its latest sink (274.4 ps).
+     - minor
+     - Held. Section 4.1 of the specification gives the budget against the
+       latest sink.
+     - flat-timing insertion
+   * - T11
+     - The partition's late figures were thought to include the delay of
+       the buffer set to drive its clock pin (about 6 ps).
+     - minor
+     - Did not hold. The arrival at the pin with the driver set is 0.0 ps
+       (views log of run P16), so the driver changes only the slew.
+     - views log of run P16
+   * - T12
+     - Scan stitching at global placement and branch assignment after
+       detailed placement can put a register near a column boundary in
+       different branches.
+     - minor
+     - Held, accepted. Both use the same clock-pin position rule, and the
+       placement moves between the two steps are small.
+     - shift simulation of all 40 chains, sign-off hold
+   * - T13
+     - The enable setup miss at the occasion gate of run T05 is not
+       addressed.
+     - minor
+     - Open until the routed sign-off of run T06.
+     - sign-off slack
+   * - T14
+     - A file handle was left open and one variable was unused.
+     - minor
+     - Held. Fixed.
+     - none needed

@@ -303,42 +303,51 @@ scan_clk      10.000 ns  Port core_clk in the shift mode
 ============  =========  ===================================================
 
 core_clk enters on the north edge above the centre channel. Its trunk of
-BUFx12 buffers about 70 um apart runs down the centre channel to the spine
+BUFx16f buffers about 100 um apart runs down the centre channel to the spine
 centre and branches symmetrically to the four column points on the spine.
 Each column point drives the clock pins of the two partitions above and below
-it, which sit in the middle of each partition's spine edge. The top's
-registers hang on one tree that the tree builder makes, fed from the trunk
-through a pad of buffers whose length sets their mean arrival to that of the
-partitions' flops at the slow corner. The divider register has a pad of its
-own from the same point, so that the AXI registers arrive with core_clk's,
-and axi_clk_out is taken from a leaf of the AXI registers' tree. The insertion delay from the block pin
-is at most 600 ps on core_clk, of which about 250 ps is inside a partition,
-and at most 715 ps on axi_clk. Skew is at most 100 ps per domain across the
-hierarchy.
+it, which sit in the middle of each partition's spine edge.
 
-The insertion delay budget of core_clk is shown in the following table. The
-trunk runs about 160 um from the north pin to the spine centre and 205 um
-along the spine to the outer column points, about 365 um in all on M5 and
-above with buffers every 60 to 80 um.
+The top's registers hang on local trees below the trunk. Each register and
+clock gate belongs to the branch of its place: the nearest column point, or
+the centre for those within 35 um of the centre channel, which talk to both
+halves. Each branch has a root for its registers and one for its clock gates,
+fed from its column point or the spine centre, and the tree builder builds
+only below the roots and below each clock gate. A clock gate whose registers
+lie under more than one column point has a copy for each further column, so
+that no gated tree spans the spine. Every branch is then padded with BUFx4
+buffers until the mean late arrival of its registers at the slow corner
+matches that of the partitions' flops at its column: the late arrival at the
+partition pins plus the partition's own mean late insertion from its pin.
+The top's scan chains follow the branches, so that a chain passes from one
+branch to another only where a group of registers ends.
 
-=========================================  ==========
-Segment                                    Budget
-=========================================  ==========
-Pin to spine centre (about 160 um)         150 ps
-Spine centre to column point (205 um)      150 ps
-Column point to partition clock pin        20 ps
-Inside the partition (to flops and SRAMs)  250 ps
-Total                                      570 ps
-Margin to the limit of 600 ps              30 ps
-=========================================  ==========
+The divider register's clock pin is the source of axi_clk and not a sink of
+core_clk. It is tapped on the trunk early enough that, with the divider's
+clock-to-output, the clock mux and the AXI tree, the mean arrival of
+axi_clk's registers lies within 15 ps of core_clk's. The AXI registers' root
+and each AXI clock gate are padded to the latest of them, and axi_clk_out is
+taken from a leaf of the AXI registers' tree.
 
-axi_clk adds the divider register's clock-to-output and the clock mux, about
-100 ps at the slow corner, to the same trunk, against its limit of 715 ps.
-Both figures are a plan. In the routed design (run T05) the partitions'
-clock pins are reached at 305 ps and their flops at about 550 ps, but the
-top's register tree spreads over about 140 ps and its latest register
-arrives at 687 ps, over the limit, and the early divider register takes the
-skew of core_clk to 341 ps. axi_clk's latest register arrives at 708 ps.
+The insertion delay is judged as the late (derated) arrival at the slow
+corner of the latest sink, SRAM clock pins included, from the block pin. It
+is at most 600 ps on core_clk and 715 ps on axi_clk, and skew is at most
+100 ps per domain over every register and SRAM clock pin of both levels. The
+budget of core_clk is shown in the following table, in late arrival at the
+slow corner, with the partition's figures from its views (run P16) and the
+top's from the placed tree of run T06.
+
+=========================================  ===========  ===========
+Segment                                    Budget       Placed T06
+=========================================  ===========  ===========
+Pin to spine centre (156 um, 2 buffers)    140 ps       see T06
+Spine centre to partition pins (3 stages)  160 ps       see T06
+Partition pin to its mean flop             252 ps       251.8 ps
+Partition pin to its latest sink (SRAM)    275 ps       274.4 ps
+Latest partition sink from the block pin   575 ps       see T06
+Top branches about their target            +-25 ps      see T06
+Limit on the latest sink                   600 ps
+=========================================  ===========  ===========
 
 axi_clk is made in the top by a divide-by-2 register behind a wrapper. The
 divider is cleared only while both resets are asserted, so neither reset alone

@@ -6,10 +6,14 @@ include  = ["signoff/hoist_tae.limits.toml", "signoff/hoist_tae.bumps.toml"]
 design   = "design.json"
 patience = 4
 
+# The flow variant that the layout comes from (make TOP_VARIANT=...)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/hoist_tae/results/asap7/hoist_tae/base/1_2_yosys.v"
-odb   = "build/hoist_tae/results/asap7/hoist_tae/base/6_final.odb"
-gds   = "build/hoist_tae/results/asap7/hoist_tae/base/6_final.gds"
+synth = "build/hoist_tae/results/asap7/hoist_tae/$variant/1_2_yosys.v"
+odb   = "build/hoist_tae/results/asap7/hoist_tae/$variant/6_final.odb"
+gds   = "build/hoist_tae/results/asap7/hoist_tae/$variant/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

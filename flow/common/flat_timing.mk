@@ -16,7 +16,7 @@ FLAT_WORK ?= build/flat_timing
 
 # FLAT_TOP_SPEF=none times the top without its wires, for work before the top
 # is routed. Its summary says ESTIMATE, and the target fails.
-FLAT_TOP_DIR      ?= build/hoist_tae/results/asap7/hoist_tae/base
+FLAT_TOP_DIR      ?= $(TOP_RESULTS)
 FLAT_TOP_NETLIST  ?= $(FLAT_TOP_DIR)/6_final.v
 FLAT_TOP_SPEF     ?= $(FLAT_TOP_DIR)/6_final.spef
 FLAT_PART_DIR     ?= build/tae_partition/results/asap7/tae_partition/base

@@ -21,10 +21,12 @@ record() {
     fi
 }
 
+# --record writes the run's figures into runs/signoff.csv, which the record
+# check compares.
 signoff_level() {
     local name=$1
     local log=build/signoff/$name.log
-    signoff run "signoff/$name.toml" > "$log" 2>&1
+    signoff run "signoff/$name.toml" --record > "$log" 2>&1
     tail -1 "$log"
     grep -q "^SIGNOFF PASS" "$log"
     record "signoff $name" $? "$log"
@@ -58,6 +60,8 @@ own_check channel-widths make --no-print-directory channel-widths
 own_check ir-total       make --no-print-directory ir-total \
     LEVEL_TOP_SIGNOFF=build/signoff/hoist_tae LEVEL_PART_SIGNOFF=build/signoff/tae_partition
 own_check fourstate      bash tests/fourstate/run.sh build/signoff/fourstate
+own_check top-fourstate  make --no-print-directory top-fourstate
+own_check top-bist-sim   make --no-print-directory top-bist-sim
 
 echo "$failed failed" | tee -a "$summary"
 [ "$failed" -eq 0 ]

@@ -14,6 +14,7 @@ hoist_tae,synth_cells,22645
 hoist_tae,timed_endpoints,35131
 hoist_tae,wire_length_um,723675
 tae_partition,bench_candidate_cycles,6378
+tae_partition,bench_refine_cycles,15
 tae_partition,cell_area_um2,5681.39
 tae_partition,core_area_um2,15966.8
 tae_partition,die_area_um2,16517.4

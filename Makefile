@@ -3,10 +3,11 @@
 # ==============================================================================
 
 FLOW_HOME    ?= /opt/orfs/flow
-# Threads a level's runs use. Runs repeat exactly only at a fixed count, and
-# the partition and the top run side by side within the machine's 15 cores.
+# Threads a level's runs use. Runs repeat exactly only at a fixed count. The
+# top starts once the partition's views exist, so it takes most of the
+# machine's 15 cores.
 PART_CORES   := 8
-TOP_CORES    := 6
+TOP_CORES    := 12
 OPENROAD_EXE ?= $(shell command -v openroad)
 YOSYS_EXE    ?= $(shell command -v yosys)
 

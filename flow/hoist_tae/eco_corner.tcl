@@ -94,6 +94,20 @@ dict for {name pins} [net_pins] {
     dict set dirty $name 1
   }
 }
+
+# Pins that an earlier try of this session left without an access point
+# (DRT-1231) lie on nets that the repair did not touch. Their wires go too,
+# so that the router takes them again.
+set retried [expr {[info exists ::env(TOP_ECO_PINS)] ? $::env(TOP_ECO_PINS) : ""}]
+foreach pin $retried {
+  set found [get_pins -quiet $pin]
+  if {[llength $found] != 1} {
+    utl::error FLW 966 "no pin $pin, which an earlier try named"
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $found]]
+  dict set dirty [$net getName] 1
+}
+
 set destroyed 0
 foreach name [dict keys $dirty] {
   set net [$block findNet $name]

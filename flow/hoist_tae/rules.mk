@@ -3,7 +3,7 @@
 # ==============================================================================
 
 FLOW_HOME      ?= /opt/orfs/flow
-TOP_CORES      ?= 6
+TOP_CORES      ?= 12
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
 ORFS           ?= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   FLOW_HOME=$(FLOW_HOME) \
@@ -85,12 +85,26 @@ $(TOP_RESULTS)/5_1_grt.repaired: $(TOP_RESULTS)/4_cts.repaired
 # routing again what it changed.
 TOP_ECO = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_corner.tcl
 
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the repair did not touch. The session is then run again with that
+# pin's net rerouted as well, at most three times.
+define top_eco
+	pins=""; \
+	for try in 1 2 3 4; do \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco_$(1) "TOP_ECO_PINS=$$pins" $(2) && exit 0; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/5_2_route_eco_$(1).log | head -1); \
+	  [ -n "$$pin" ] && [ $$try -lt 4 ] || exit 1; \
+	  echo "ECO $(1): try $$try stopped on $$pin without an access point"; \
+	  pins="$$pins $$pin"; \
+	done
+endef
+
 $(TOP_RESULTS)/5_2_route.eco: $(TOP_RESULTS)/5_1_grt.repaired $(TOP_DIR)/eco_corner.tcl
 	$(TOP_ORFS) $(TOP_RESULTS)/5_2_route.odb
-	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco_setup CORNERS=slow TOP_REPAIR_KIND=setup \
-	  TOP_REPAIR_IN=5_2_route.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_setup.odb
-	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco_hold CORNERS=fast TOP_REPAIR_KIND=hold \
-	  TOP_REPAIR_IN=5_2_route_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_hold.odb
+	$(call top_eco,setup,CORNERS=slow TOP_REPAIR_KIND=setup \
+	  TOP_REPAIR_IN=5_2_route.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_setup.odb)
+	$(call top_eco,hold,CORNERS=fast TOP_REPAIR_KIND=hold \
+	  TOP_REPAIR_IN=5_2_route_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_hold.odb)
 	cp $(TOP_RESULTS)/5_2_route_hold.odb $(TOP_RESULTS)/5_2_route.odb
 	touch $@
 

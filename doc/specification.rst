@@ -473,6 +473,35 @@ partition is fed over its whole area from the M7 straps. The SRAM power for
 IR analysis is 5 mW for each 256x128 and 3 mW for each 256x64, an estimate,
 because the SRAM models carry no power.
 
+6.1 Virus workload
+------------------
+
+The power for IR analysis is that of the final netlist with its extracted
+parasitics on the testbench's virus workload (test=virus). All eight
+partitions search at once on random pilots while the pilots of the next
+occasion are taken in, so every lane, the profile memory and both pilot grids
+are busy in the same cycles. The activity and power of that workload are
+shown in the following table. Toggle rates are the mean transitions per
+core_clk cycle of the cell outputs named (make toggle-rates), and the powers
+are sign-off's at the typical corner.
+
+=========================================  ================  ======
+Figure                                     Value             Run
+=========================================  ================  ======
+Workload length                            109.1 us          P17
+Toggle rate of the lanes' cell outputs     0.35 per cycle    P17
+Toggle rate of the lanes' flops            0.33 per cycle    P17
+Toggle rate of all the partition's outputs 0.25 per cycle    P17
+Partition power                            39.78 mW          P17
+Partition SRAM power (estimate)            21.47 mW          P17
+Partition clock power                      3.47 mW           P17
+Top power, partitions excluded             TOP_MW            T06
+Design power, eight partitions and top     DESIGN_MW         T06
+=========================================  ================  ======
+
+The SRAM figure is sign-off's macro power, which holds the 13 mW stated
+above, so every drop that rests on it is an estimate.
+
 7. Targets
 ==========
 

@@ -18,3 +18,9 @@ signoff-build:
 
 signoff-checks:
 	flow/common/signoff_checks.sh $(SIGNOFF_SUMMARY)
+
+# Toggle rates of the workload that a level's power check ran
+TOGGLE_LEVEL ?= tae_partition
+.PHONY: toggle-rates
+toggle-rates:
+	python3 flow/common/toggle_rates.py build/signoff/$(TOGGLE_LEVEL)/activity/activity.tcl

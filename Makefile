@@ -27,7 +27,7 @@ help:
 	@echo "partition: part-synth part-floorplan part-place part-cts part-abstract"
 	@echo "           part-cells part-timing part-image part-clean"
 	@echo "top:       top-synth top-floorplan top-place top-cts top-route top-final"
-	@echo "checks:    flat-timing slvt-share channel-widths ir-total part-scan-sim top-scan-sim"
+	@echo "checks:    flat-timing slvt-share channel-widths ir-total ir-maps part-scan-sim top-scan-sim"
 	@echo "sign-off:  signoff (every level to GDS, sign-off and the checks above)"
 	@echo "hand-off:  handoff (GDS, LEF, Liberty, netlist, SPEF, SDC and database of both levels)"
 

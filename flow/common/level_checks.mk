@@ -7,6 +7,7 @@ LEVEL_TOP_ODB      ?= $(TOP_RESULTS)/6_final.odb
 LEVEL_PART_ODB     ?= $(PART_RESULTS)/6_final.odb
 LEVEL_TOP_SIGNOFF  ?= build/signoff/hoist_tae
 LEVEL_PART_SIGNOFF ?= build/signoff/tae_partition
+LEVEL_IMAGES       ?= doc/images
 LEVEL_TIMEOUT      ?= 900
 LEVEL_OPENROAD      = timeout $(LEVEL_TIMEOUT) openroad -exit -no_init -threads 1
 
@@ -30,7 +31,7 @@ define level_verdict
 	grep -q '^$(1) .* PASS$$' $(LEVEL_WORK)/$(2)
 endef
 
-.PHONY: slvt-share channel-widths ir-total
+.PHONY: slvt-share channel-widths ir-total ir-maps
 slvt-share:
 	mkdir -p $(LEVEL_WORK)
 	rm -f $(LEVEL_WORK)/slvt_share.rpt
@@ -49,13 +50,39 @@ channel-widths:
 	  status=$$?; cat $(LEVEL_WORK)/channel_widths.log; [ $$status -eq 0 ]
 	$(call level_verdict,channel-widths,channel_widths.rpt)
 
-# OpenROAD's Python reads the instance boxes from the top's database.
+# The top's sign-off map holds each partition as one node. Its drop at the
+# strap connections comes from an own analysis of the database that sign-off
+# exported, set up from sign-off's IR scripts: first as sign-off ran it,
+# which must repeat its map, then with each partition's power drawn over its
+# connections, evenly and as the partition's own run drew it. The three
+# models run side by side.
+LEVEL_IR_WORK = $(LEVEL_WORK)/ir_total
+LEVEL_IR_ODB  = $(LEVEL_TOP_SIGNOFF)/layout/final.odb
+LEVEL_IR_ARGS = --top $(LEVEL_TOP_SIGNOFF) --partition $(LEVEL_PART_SIGNOFF) \
+                --top-odb $(LEVEL_IR_ODB) --work $(LEVEL_IR_WORK)
+
 ir-total:
-	mkdir -p $(LEVEL_WORK)
-	rm -f $(LEVEL_WORK)/ir_total.rpt
-	timeout $(LEVEL_TIMEOUT) openroad -python -exit -no_init -threads 1 flow/common/ir_total.py \
-	  --top $(LEVEL_TOP_SIGNOFF) --partition $(LEVEL_PART_SIGNOFF) --top-odb $(LEVEL_TOP_ODB) \
+	rm -rf $(LEVEL_IR_WORK) $(LEVEL_WORK)/ir_total.rpt
+	mkdir -p $(LEVEL_IR_WORK)
+	for model in node even weighted; do \
+	  { timeout $(LEVEL_TIMEOUT) openroad -python -exit -no_init -threads 1 flow/common/ir_total.py solve \
+	      $(LEVEL_IR_ARGS) --model $$model > $(LEVEL_IR_WORK)/$$model.log 2>&1; \
+	    echo $$? > $(LEVEL_IR_WORK)/$$model.status; } & \
+	done; wait
+	for model in node even weighted; do \
+	  grep -v 'swig/python detected a memory leak' $(LEVEL_IR_WORK)/$$model.log; \
+	  [ "$$(cat $(LEVEL_IR_WORK)/$$model.status)" = 0 ] || exit 1; \
+	done
+	python3 flow/common/ir_total.py total $(LEVEL_IR_ARGS) \
 	  --scale $(LEVEL_IR_SCALE) --limit $(LEVEL_IR_LIMIT) \
 	  --report $(LEVEL_WORK)/ir_total.rpt > $(LEVEL_WORK)/ir_total.log 2>&1; \
 	  status=$$?; cat $(LEVEL_WORK)/ir_total.log; [ $$status -eq 0 ]
 	$(call level_verdict,ir-total,ir_total.rpt)
+
+# Pictures of the sign-off maps for the documents. The run names of the
+# records label them, so both must be given on the command line.
+ir-maps:
+	@test -n "$(LEVEL_PART_RUN)" -a -n "$(LEVEL_TOP_RUN)" || \
+	  { echo "ir-maps needs LEVEL_PART_RUN and LEVEL_TOP_RUN, the names of the runs"; exit 1; }
+	python3 flow/common/ir_maps.py --signoff $(LEVEL_PART_SIGNOFF) --run $(LEVEL_PART_RUN) --out $(LEVEL_IMAGES)
+	python3 flow/common/ir_maps.py --signoff $(LEVEL_TOP_SIGNOFF) --run $(LEVEL_TOP_RUN) --top --out $(LEVEL_IMAGES)

@@ -29,7 +29,9 @@ signoff_level() {
     signoff run "signoff/$name.toml" --record > "$log" 2>&1
     tail -1 "$log"
     grep -q "^SIGNOFF PASS" "$log"
-    record "signoff $name" $? "$log"
+    local status=$?
+    record "signoff $name" $status "$log"
+    return $status
 }
 
 own_check() {
@@ -44,9 +46,12 @@ own_check() {
 # Sign-off, partition first
 # ------------------------------------------------------------------------------
 
+# The top's sign-off reads the partition's, and takes most of an hour, so
+# the checks that need only the databases run beside it.
 mkdir -p build/signoff
 signoff_level tae_partition
-signoff_level hoist_tae
+signoff_level hoist_tae > build/signoff/hoist_tae.verdict 2>&1 &
+top_signoff=$!
 
 # ------------------------------------------------------------------------------
 # Own checks
@@ -57,11 +62,17 @@ own_check top-scan-sim   make --no-print-directory top-scan-sim
 own_check flat-timing    make --no-print-directory flat-timing
 own_check slvt-share     make --no-print-directory slvt-share
 own_check channel-widths make --no-print-directory channel-widths
-own_check ir-total       make --no-print-directory ir-total \
-    LEVEL_TOP_SIGNOFF=build/signoff/hoist_tae LEVEL_PART_SIGNOFF=build/signoff/tae_partition
 own_check fourstate      bash tests/fourstate/run.sh build/signoff/fourstate
 own_check top-fourstate  make --no-print-directory top-fourstate
 own_check top-bist-sim   make --no-print-directory top-bist-sim
+
+# The IR total reads both levels' sign-off.
+wait $top_signoff
+top_status=$?
+cat build/signoff/hoist_tae.verdict
+[ "$top_status" -eq 0 ] || failed=$((failed + 1))
+own_check ir-total       make --no-print-directory ir-total \
+    LEVEL_TOP_SIGNOFF=build/signoff/hoist_tae LEVEL_PART_SIGNOFF=build/signoff/tae_partition
 
 echo "$failed failed" | tee -a "$summary"
 [ "$failed" -eq 0 ]

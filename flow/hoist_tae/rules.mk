@@ -99,13 +99,21 @@ define top_eco
 	done
 endef
 
+# The ECO is left out by default. Its incremental detailed route on the
+# routed top did not converge (576,841 violations at 30% of the first
+# iteration in run T06, against 14,354 for the whole first route), so the
+# routed database goes to sign-off as detailed routing left it.
+TOP_ROUTE_ECO ?= 0
+
 $(TOP_RESULTS)/5_2_route.eco: $(TOP_RESULTS)/5_1_grt.repaired $(TOP_DIR)/eco_corner.tcl
 	$(TOP_ORFS) $(TOP_RESULTS)/5_2_route.odb
+ifeq ($(TOP_ROUTE_ECO),1)
 	$(call top_eco,setup,CORNERS=slow TOP_REPAIR_KIND=setup \
 	  TOP_REPAIR_IN=5_2_route.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_setup.odb)
 	$(call top_eco,hold,CORNERS=fast TOP_REPAIR_KIND=hold \
 	  TOP_REPAIR_IN=5_2_route_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_hold.odb)
 	cp $(TOP_RESULTS)/5_2_route_hold.odb $(TOP_RESULTS)/5_2_route.odb
+endif
 	touch $@
 
 top-route: $(TOP_RESULTS)/5_2_route.eco

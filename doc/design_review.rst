@@ -280,7 +280,11 @@ in the following table with what became of it.
      - The ECO stage repeats the standalone incremental routing that
        crashed in run T05.
      - moderate
-     - Open until run T06 reaches the ECO stage.
+     - Held. The repair itself ran (slow session: setup from -20.9 to
+       +6.5 ps, 32 hold buffers, 202 nets changed), but its incremental
+       detailed route did not converge (576,841 violations at 30% of the
+       first iteration), so it was stopped and the stage is left out of the
+       build. The top was signed off as detailed routing left it.
      - ECO logs of run T06
    * - T10
      - The plan's margin of 30 ps was worked from the partition's mean, not

@@ -105,7 +105,7 @@ endef
 # routed database goes to sign-off as detailed routing left it.
 TOP_ROUTE_ECO ?= 0
 
-$(TOP_RESULTS)/5_2_route.eco: $(TOP_RESULTS)/5_1_grt.repaired $(TOP_DIR)/eco_corner.tcl
+$(TOP_RESULTS)/5_2_route.eco: $(TOP_RESULTS)/5_1_grt.repaired $(TOP_DIR)/eco_corner.tcl $(TOP_DIR)/escape_names.tcl
 	$(TOP_ORFS) $(TOP_RESULTS)/5_2_route.odb
 ifeq ($(TOP_ROUTE_ECO),1)
 	$(call top_eco,setup,CORNERS=slow TOP_REPAIR_KIND=setup \
@@ -114,6 +114,8 @@ ifeq ($(TOP_ROUTE_ECO),1)
 	  TOP_REPAIR_IN=5_2_route_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_hold.odb)
 	cp $(TOP_RESULTS)/5_2_route_hold.odb $(TOP_RESULTS)/5_2_route.odb
 endif
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/escape_names.tcl RUN_LOG_NAME_STEM=5_2_route_names \
+	  TOP_NAMES_IN=5_2_route.odb
 	touch $@
 
 top-route: $(TOP_RESULTS)/5_2_route.eco

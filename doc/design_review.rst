@@ -259,7 +259,9 @@ in the following table with what became of it.
      - axi_clk_out against the core_clk mean could miss hold by 20 to 30 ps
        from the derates on the unshared clock path.
      - moderate
-     - Open until the routed sign-off of run T06.
+     - Held in the shift mode only. Output hold on axi_clk_out misses by
+       30.0 ps at SS and 30.3 ps at TT there, and passes in the func mode
+       (sign-off of run T06).
      - sign-off slack, port items
    * - T7
      - The centre logic split between the column 1 and column 2 trees
@@ -312,7 +314,11 @@ in the following table with what became of it.
      - The enable setup miss at the occasion gate of run T05 is not
        addressed.
      - minor
-     - Open until the routed sign-off of run T06.
+     - Held in kind. The occasion gate's enable now passes, but the worst
+       setup path is again a clock-gate enable: pil_valid[2] to the column
+       copy of pilot[2]'s beat gate, -23.6 ps at SS (sign-off of run T06).
+       Copied gates take their enable over the spine from the original's
+       driver.
      - sign-off slack
    * - T14
      - A file handle was left open and one variable was unused.

@@ -334,20 +334,21 @@ corner of the latest sink, SRAM clock pins included, from the block pin. It
 is at most 600 ps on core_clk and 715 ps on axi_clk, and skew is at most
 100 ps per domain over every register and SRAM clock pin of both levels. The
 budget of core_clk is shown in the following table, in late arrival at the
-slow corner, with the partition's figures from its views (run P16) and the
-top's from the placed tree of run T06.
+slow corner, with the partition's figures from its views (run P17), the
+top's from the placed tree of run T06, and the routed figures from flat
+timing of both netlists with their parasitics (run T06).
 
-=========================================  ===========  ===========
-Segment                                    Budget       Placed T06
-=========================================  ===========  ===========
-Pin to spine centre (156 um, 2 buffers)    140 ps       see T06
-Spine centre to partition pins (3 stages)  160 ps       see T06
-Partition pin to its mean flop             252 ps       251.8 ps
-Partition pin to its latest sink (SRAM)    275 ps       274.4 ps
-Latest partition sink from the block pin   575 ps       see T06
-Top branches about their target            +-25 ps      see T06
-Limit on the latest sink                   600 ps
-=========================================  ===========  ===========
+=========================================  ===========  ==================  ===========
+Segment                                    Budget       Placed T06          Routed T06
+=========================================  ===========  ==================  ===========
+Pin to partition pins (trunk, 5 stages)    300 ps       279.3 to 284.7 ps   --
+Partition pin to its mean flop             252 ps       251.8 ps            --
+Partition pin to its latest sink (SRAM)    275 ps       274.4 ps            --
+Latest partition sink from the block pin   575 ps       559.1 ps            --
+Latest sink of the design                  600 ps       --                  541.4 ps
+Top branches about their target            +-25 ps      -21.4 to +20.0 ps   --
+Skew over every sink of the domain         100 ps       --                  90.0 ps
+=========================================  ===========  ==================  ===========
 
 axi_clk is made in the top by a divide-by-2 register behind a wrapper. The
 divider is cleared only while both resets are asserted, so neither reset alone
@@ -473,7 +474,30 @@ partition is fed over its whole area from the M7 straps. The SRAM power for
 IR analysis is 5 mW for each 256x128 and 3 mW for each 256x64, an estimate,
 because the SRAM models carry no power.
 
-6.1 Virus workload
+6.1 Measured drop
+-----------------
+
+The drops at 1.25 times the virus power are shown in the following table,
+in percent of the 0.70 V supply (make ir-total). Each partition's figure
+adds the top's worst drop over its strap connections to the partition's
+own worst drop. Every figure rests on the estimated SRAM power (section
+6.2) and is therefore an estimate.
+
+=========================  ========  ========  ==============
+Where                      VDD       VSS       Run
+=========================  ========  ========  ==============
+Top grid, spine alone      0.767%    0.893%    T06, P17
+u_part0, both levels       1.756%    1.387%    T06, P17
+u_part1, both levels       1.286%    1.410%    T06, P17
+u_part2, both levels       1.268%    1.403%    T06, P17
+u_part3, both levels       1.605%    1.372%    T06, P17
+u_part4, both levels       1.341%    1.694%    T06, P17
+u_part5, both levels       1.298%    1.347%    T06, P17
+u_part6, both levels       1.277%    1.289%    T06, P17
+u_part7, both levels       1.354%    1.863%    T06, P17
+=========================  ========  ========  ==============
+
+6.2 Virus workload
 ------------------
 
 The power for IR analysis is that of the final netlist with its extracted
@@ -495,8 +519,8 @@ Toggle rate of all the partition's outputs 0.25 per cycle    P17
 Partition power                            39.78 mW          P17
 Partition SRAM power (estimate)            21.47 mW          P17
 Partition clock power                      3.47 mW           P17
-Top power, partitions excluded             TOP_MW            T06
-Design power, eight partitions and top     DESIGN_MW         T06
+Top power, partitions excluded             5.98 mW           T06
+Design power, eight partitions and top     324.24 mW         T06
 =========================================  ================  ======
 
 The SRAM figure is sign-off's macro power, which holds the 13 mW stated

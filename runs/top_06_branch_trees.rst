@@ -83,10 +83,106 @@ not stay incremental::
 The whole first route had 14,354 violations after its first iteration, so
 the session was stopped, as the same step had ended in run T05 with 1.48
 million violations and a crash. The session loads the routed database
-afresh, and its global_route -start_incremental holds no global routes of
-the untouched nets, which is the likely cause. The stage is now left out of
+afresh and routes globally in incremental mode before the repair. Why the
+detailed router then treats untouched nets as new was not found in this
+run. The stage is now left out of
 the build (TOP_ROUTE_ECO = 0), and the top went to fill and GDS as detailed
 routing left it. The fast session, which would have repaired the FF hold
 misses left after global routing, never ran.
 
-SIGNOFF_AND_CHECKS
+Sign-off
+--------
+
+The first sign-off failed its parasitics check on 228 clock nets of the
+gated branches. The tree hook names each pad buffer after its clock gate,
+with the gate's brackets bare (estimate[2].u_est_spine_chain.stage_reg[3].
+u_gate_u_icg_pad_1), so the netlist and SPEF readers take them for bus bits
+and leave the pad nets unannotated. A stage after detailed routing now
+escapes those 212 names (make rule of 5_2_route, commit 842d349), fill and
+GDS were made again, and the second sign-off (commit 842d349, checks from
+commit 4ab269d) passed parasitics::
+
+    PASS  parasitics   3 of 3 items passed, 150 s
+    OPEN  slack        22 of 36 items passed, 156 s
+            fail setup/func/SS: -0.023607 ns (at least 0), pil_valid[2] to pilot[2].u_credit/u_beat_gate/u_icg_2/ENA; 1 of 16714 endpoints miss
+            fail hold/func/SS: -0.014425 ns (at least 0), u_refine/remainder[30]$_DFFE_PP_/QN to u_request_spine/data_out[15]$_SDFF_PN0_/SI; 18 of 16714 endpoints miss
+            fail hold/func/FF: -0.012627 ns (at least 0), u_axi_registers/bist_request$_SDFF_PN0_/QN to u_bist/request_seen$_SDFF_PN0_/D; 111 of 16714 endpoints miss
+            fail recovery/shift/SS: -1.6397 ns (at least 0), core_rst_n to u_divider/u_divide_reg/RESETN; 5 of 5 endpoints miss
+            fail hold/shift/SS: -0.078663 ns (at least 0), u_axi_registers/window_request$_SDFF_PN0_/QN to u_window/request_seen$_SDFF_PN0_/D; 169 of 16714 endpoints miss
+            fail output_hold/shift/SS: -0.03001 ns (at least 0), core_clk to axi_clk_out; 1 of 892 endpoints miss
+    OPEN  electrical   7 of 13 items passed, 152 s
+            fail slew/func/SS: 119 pins over; worst _21145_/Y 0.4559 ns (at most 0.32), place7579/Y 0.4507 ns (at most 0.32)
+    FAIL  clocks       13 of 14 items passed, 766 s
+            fail pending/*: nothing fails under the pending row hoist_tae:clocks: remove the row
+    PASS  ir           2 of 2 items passed, 1090 s
+    PASS  lvs          7 of 7 items passed, 1241 s
+    PASS  drc          3 of 3 items passed, 3241 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row hoist_tae:record: remove the row
+    figures: ... power_mw=324.24 period_ns=1 setup_slack_ns=-1.6397 hold_slack_ns=-0.078663 timed_endpoints=35221 ...
+    SIGNOFF FAIL hoist_tae (not signed off): 26 passed; failed: clocks, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The branch trees met every clock item of sign-off, port skew and clock slew
+at TT included, so the clocks check failed only on its stale pending row.
+What is left is the repair that the ECO would have routed: one setup path
+into a copied clock gate's enable (the copy takes its enable over the spine
+from the original gate's driver), hold misses of up to 14.4 ps in the func
+mode, and slews on long spine nets. The shift mode adds a recovery miss of
+1.64 ns from core_rst_n to the divider's asynchronous clear and hold misses
+of up to 78.7 ps on paths from the AXI registers into the core, whose
+clocks in that mode come through the clock mux rather than the divider.
+
+Flat timing of both netlists with their parasitics (make flat-timing) gave
+the following at commit 4ab269d, against run T05.
+
+=====================================  ========  ==========  ==========
+Figure (SS unless named)               Limit     T05         T06
+=====================================  ========  ==========  ==========
+core_clk insertion, latest sink        600 ps    686.6 ps    541.4 ps
+core_clk skew                          100 ps    340.8 ps    90.0 ps
+axi_clk insertion, latest sink         715 ps    708.2 ps    531.3 ps
+axi_clk skew                           100 ps    30.4 ps     37.7 ps
+axi_clk mean after core_clk's          15 ps     --          19.5 ps
+Setup, func                            0         -14.4 ps    -33.5 ps
+Hold, func, SS / FF                    0         -- / -89.1  -16.0 / -12.6 ps
+Setup, shift                           0         --          -1,655.6 ps
+Hold, shift, SS / FF                   0         -15.2 / --  -78.7 / -52.0 ps
+=====================================  ========  ==========  ==========
+
+The routed latest sink (541.4 ps) lies 17.7 ps before the placed estimate
+of 559.1 ps, and the mean offset of axi_clk (19.5 ps late at SS, 19.8 ps at
+FF) misses its 15 ps against 7.4 ps early on the estimate. Setup in flat
+timing is 9.9 ps worse than sign-off's on the same copied gate enable. The
+flat figures' divider exclusion was seen to fail once: with a synchronizer
+named as the clock source instead of u_divider/u_divide_reg, the divider
+counts as a core_clk sink and the skew fails::
+
+    func_slow_core_clk_skew_ps                     446.17      100 FAIL
+
+The rows hoist_tae:clocks and hoist_tae:record were removed after the run,
+as sign-off asked, since this run wrote the record.
+
+Own checks
+----------
+
+The other checks ran at commit 4ab269d on the same databases. The shift
+simulation passed all 40 chains, memory BIST of all 24 SRAMs passed on the
+final netlists of both levels in 3,142 cycles, the four-state run found no
+unknown control output, SLVT is 0.37% of 393,553 logic cells and every
+channel is 10.008 um.
+
+The drop of both levels (make ir-total) was taken for the first time at each
+partition's strap connections. The own analysis repeated the top's sign-off
+map to 0.0000 mV on all 133,363 nodes of both rails, and then spread each
+partition's power over its 552 to 576 strap vias, evenly and as the
+partition's own run drew it from its feed points::
+
+    VDD   u_part0     576   8.438   6.483    7.655  2.181   9.836  12.295    1.756    3.00  PASS    (3.9, 307.1)
+    VSS   u_part7     576   8.751   6.444    8.183  2.247  10.430  13.037    1.863    3.00  PASS    (543.1, 4.9)
+    ir-total 1.863 3.000 PASS
+
+The worst connection lies at the die's corners, farthest from the bumps.
+Spread over its straps, a partition draws its current nearer the bumps than
+at sign-off's single node, so the strap figures (at most 8.2 mV) lie below
+the node figures (up to 11.3 mV), and the total fell from 2.43% in run T05.
+No hot spot was cleared in this run, since every drop is within its share.

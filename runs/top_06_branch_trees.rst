@@ -100,7 +100,9 @@ u_gate_u_icg_pad_1), so the netlist and SPEF readers take them for bus bits
 and leave the pad nets unannotated. A stage after detailed routing now
 escapes those 212 names (make rule of 5_2_route, commit 842d349), fill and
 GDS were made again, and the second sign-off (commit 842d349, checks from
-commit 4ab269d) passed parasitics::
+commit 4ab269d) passed parasitics. The names are escaped after routing
+rather than in the tree hook, so that a build from the committed files
+repeats this one::
 
     PASS  parasitics   3 of 3 items passed, 150 s
     OPEN  slack        22 of 36 items passed, 156 s
@@ -186,3 +188,13 @@ Spread over its straps, a partition draws its current nearer the bumps than
 at sign-off's single node, so the strap figures (at most 8.2 mV) lie below
 the node figures (up to 11.3 mV), and the total fell from 2.43% in run T05.
 No hot spot was cleared in this run, since every drop is within its share.
+
+Hand-off
+--------
+
+make handoff then built the views of both levels from these databases at
+commit 87248a9, the top's for the first time: 13 files each, GDS, LEF,
+Liberty and SPEF of the three corners, netlist, both modes' SDC and the
+routed database. Every loaded driver was annotated (622 drivers of the top
+and 335 of the partition have no load and no parasitics). The three SPEF
+files of a level are identical, as the kit has one set of extraction rules.

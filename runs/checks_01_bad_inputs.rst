@@ -80,3 +80,34 @@ specification's section 2.4 must follow such a change. The first candidate
 of each occasion is not measured, because nothing at the ports marks when
 its grid is ready. The coverage check still passes (99.7% of lines, 99.1% of
 branches). The mutants check was not run after this change.
+
+IR total, IR maps, toggle rates and flat timing
+-----------------------------------------------
+
+The checks written for the strap-level IR total, the IR maps, the toggle
+rates and the divider exclusion of flat timing were each run once on a bad
+input. The IR inputs were scratch copies of a sign-off output folder, with
+the top's figures of a stand-in built on the placed database, which served
+only these tests. The results are shown in the following table.
+
+================================================  ====================================================
+Bad input                                         Result
+================================================  ====================================================
+Top's voltage map with one row removed            ERROR ir-total: ... lacks 1 instances of the rail
+u_part3 moved by 0.2 mV in the top's map          ERROR ir-total: VDD: the own analysis differs from
+                                                  the sign-off map by 0.2000 mV at u_part3
+Limit of 2.0% below the figure (2.448%)           ir-total 2.448 2.000 FAIL
+Top sign-off whose ir check did not complete      ERROR ir-total: ... the ir check did not complete
+make ir-maps without the run names                fails, asking for LEVEL_PART_RUN and LEVEL_TOP_RUN
+Partition map with one row removed (ir-maps)      ERROR ir-maps: ... lacks 1 instances of the rail
+Activity file with an unparsed line               ERROR ...: unparsed line (make toggle-rates)
+A synchronizer named as axi_clk's source          func_slow_core_clk_skew_ps 446.17 100 FAIL
+================================================  ====================================================
+
+The last row ran on the databases of run T06 (make flat-timing
+FLAT_CLOCK_SOURCES=u_core_reset/u_sync_second): with the divider counted as
+a core_clk sink, the skew rises from 90.0 to 446.2 ps. The mean offset of
+axi_clk needed no bad input, as it fails on run T06 itself (19.5 ps against
+15 ps). The even and weighted strap models have no independent reference,
+so only their loads (552 to 576 vias a partition and rail, shares adding
+to 1) were checked.

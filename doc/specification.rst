@@ -509,19 +509,19 @@ shown in the following table. Toggle rates are the mean transitions per
 core_clk cycle of the cell outputs named (make toggle-rates), and the powers
 are sign-off's at the typical corner.
 
-=========================================  ================  ======
-Figure                                     Value             Run
-=========================================  ================  ======
-Workload length                            109.1 us          P17
-Toggle rate of the lanes' cell outputs     0.35 per cycle    P17
-Toggle rate of the lanes' flops            0.33 per cycle    P17
-Toggle rate of all the partition's outputs 0.25 per cycle    P17
-Partition power                            39.78 mW          P17
-Partition SRAM power (estimate)            21.47 mW          P17
-Partition clock power                      3.47 mW           P17
-Top power, partitions excluded             5.98 mW           T06
-Design power, eight partitions and top     324.24 mW         T06
-=========================================  ================  ======
+============================================  ================  ======
+Figure                                        Value             Run
+============================================  ================  ======
+Workload length                               109.1 us          P17
+Toggle rate of the lanes' cell outputs        0.35 per cycle    P17
+Toggle rate of the lanes' flops               0.33 per cycle    P17
+Toggle rate of every partition cell output    0.25 per cycle    P17
+Partition power                               39.78 mW          P17
+Partition SRAM power (estimate)               21.47 mW          P17
+Partition clock power                         3.47 mW           P17
+Top power, partitions excluded                5.98 mW           T06
+Design power, eight partitions and top        324.24 mW         T06
+============================================  ================  ======
 
 The SRAM figure is sign-off's macro power, which holds the 13 mW stated
 above, so every drop that rests on it is an estimate.

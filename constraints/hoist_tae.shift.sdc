@@ -42,7 +42,13 @@ set_load 10 [all_outputs]
 
 set outside [at_mean_arrival scan_clk]
 
-set data_in [all_inputs -no_clocks]
+set reset_ports [get_ports {core_rst_n axi_rst_n}]
+set data_in {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni {core_rst_n axi_rst_n}} {
+    lappend data_in $port
+  }
+}
 set_input_delay  {*}$outside -max 2000 $data_in
 set_input_delay  {*}$outside -min 0    $data_in
 set_output_delay {*}$outside -max 2000 [all_outputs]
@@ -54,8 +60,10 @@ set_output_delay {*}$outside -min 0    [all_outputs]
 
 # Both resets are held released while the chains shift. They assert
 # asynchronously and are released through synchronizers outside the chains,
-# so their paths are bounded, as in the functional mode, to 1 ns from the pin
-set reset_ports [get_ports {core_rst_n axi_rst_n}]
+# so their paths are bounded, as in the functional mode, to 1 ns from the pin,
+# with no external delay, since no scan_clk edge launches them. (With the data
+# ports' 2 ns budget they read 1.64 ns over in run T06.)
+set_input_delay -clock scan_clk 0 $reset_ports
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 # and have no hold or removal requirement against scan_clk.
 set_false_path -hold -from $reset_ports

@@ -12,14 +12,6 @@ load_design $::env(TOP_REPAIR_IN) $::env(TOP_REPAIR_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics
-# Extraction reaches the timer only through a written and read SPEF.
-proc extracted_parasitics {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
-}
-
 proc timing_summary {title} {
   puts "$title ($::env(TOP_REPAIR_KIND), $::env(CORNERS))"
   report_worst_slack -max
@@ -28,8 +20,9 @@ proc timing_summary {title} {
   report_check_types -max_slew -max_capacitance
 }
 
-define_process_corner -ext_model_index 0 X
-extracted_parasitics [file rootname $::env(TOP_REPAIR_OUT)]_in
+# Extracted parasitics of the input, written by eco_extract.tcl in a session
+# of its own (see there why)
+read_spef $::env(RESULTS_DIR)/[file rootname $::env(TOP_REPAIR_IN)].spef
 timing_summary "Before repair"
 
 # Places and pins before the repair
@@ -56,6 +49,60 @@ proc net_pins {} {
 
 set places_before [instance_places]
 set pins_before   [net_pins]
+
+# Clock edits (slow session only)
+# Two edits to the divider's clock, each cited to the sign-off reports of run
+# T06 (slow corner, early arrivals):
+# - axi_clk's registers came 19.5 ps after core_clk's on average in flat
+#   timing, against the budget of 15 ps. The divider's pad buffer is moved
+#   from the first trunk buffer's output to the core_clk pin's net, which is
+#   28 ps earlier, so that the mean lands about 8 ps before core_clk's.
+# - In the shift mode the clock mux passes core_clk from the pad straight to
+#   axi_clk's tree, without the divider register's clock-to-output delay, so
+#   the AXI registers were clocked 84 ps earlier than in the functional mode
+#   (hold -78.7 ps on AXI-to-core paths, and -30 ps at axi_clk_out). Three pad
+#   buffers of about 26 ps each on the mux's test input give that delay back.
+#   The functional mode, in which the mux passes the divider, is unchanged.
+set test_pads [expr {[info exists ::env(TOP_ECO_TEST_PADS)] ? $::env(TOP_ECO_TEST_PADS) : 3}]
+proc eco_clock_edits {pads} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(TOP_PAD_BUFFER)]
+  set divider_pad [$block findInst core_clk_divider_pad_1]
+  if {$divider_pad eq "NULL" || [$block findInst core_clk_divider_pad_2] ne "NULL"} {
+    utl::error FLW 972 "the divider has not the one pad buffer that run T06 gave it"
+  }
+  if {[$block findInst core_clk_test_pad_1] ne "NULL"} {
+    utl::error FLW 973 "the clock edits were made already"
+  }
+  set port_net [[$block findBTerm core_clk] getNet]
+  set pad_input [$divider_pad findITerm A]
+  $pad_input disconnect
+  $pad_input connect $port_net
+
+  set test_input [[$block findInst {u_divider\/u_clock_mux}] findITerm A2]
+  if {[$test_input getNet] ne [[$divider_pad findITerm Y] getNet]} {
+    utl::error FLW 974 "the clock mux's test input is not on the divider's pad"
+  }
+  lassign [$test_input getAvgXY] - x y
+  for {set index 1} {$index <= $pads} {incr index} {
+    set name core_clk_test_pad_$index
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x [expr {$y + round($index * 0.27 * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$test_input getNet]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    $test_input disconnect
+    $test_input connect $output
+  }
+  utl::info FLW 975 "divider pad on [$port_net getName], $pads pad buffers on the mux's test input"
+}
+if {$kind eq "setup"} {
+  eco_clock_edits $test_pads
+  global_connect
+}
 
 # Repair
 set_placement_padding -global \
@@ -95,18 +142,63 @@ dict for {name pins} [net_pins] {
   }
 }
 
+# Cells that abut a changed cell in its row get new pin access, and the
+# router stops on a pin of theirs that keeps its old wire but has lost its
+# access point (DRT-1231; in run T07 the SE pin of a flop beside the new hold
+# buffers). Their nets are routed again too.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places_before $name] &&
+      [dict get $places_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  lappend changed $inst
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list $inst [$box xMin] [$box xMax]]
+}
+set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry other xmin xmax
+    if {$xmax < [$box xMin] - $reach || $xmin > [$box xMax] + $reach || $other eq $inst} continue
+    incr neighbours
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set dirty [$net getName] 1
+      }
+    }
+  }
+}
+utl::info FLW 977 "[llength $changed] cells changed, $neighbours cells beside them"
+
 # Pins that an earlier try of this session left without an access point
 # (DRT-1231) lie on nets that the repair did not touch. Their wires go too,
-# so that the router takes them again.
-set retried [expr {[info exists ::env(TOP_ECO_PINS)] ? $::env(TOP_ECO_PINS) : ""}]
+# so that the router takes them again. The make rule writes them one a line,
+# as the router names them, to a file, since a make variable would expand
+# the '$' in a register's name.
+set retried {}
+if {[info exists ::env(TOP_ECO_PINS_FILE)] && [file exists $::env(TOP_ECO_PINS_FILE)]} {
+  set file [open $::env(TOP_ECO_PINS_FILE)]
+  set retried [split [string trim [read $file]] "\n"]
+  close $file
+}
 foreach pin $retried {
-  set found [get_pins -quiet $pin]
-  if {[llength $found] != 1} {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     utl::error FLW 966 "no pin $pin, which an earlier try named"
   }
-  set net [sta::sta_to_db_net [get_nets -of_objects $found]]
-  dict set dirty [$net getName] 1
+  dict set dirty [[$iterm getNet] getName] 1
 }
+utl::info FLW 978 "[llength $retried] pins named by earlier tries"
 
 set destroyed 0
 foreach name [dict keys $dirty] {
@@ -139,7 +231,6 @@ if {$violations > 0} {
   utl::error FLW 965 "the ECO left $violations routing violations"
 }
 
-extracted_parasitics [file rootname $::env(TOP_REPAIR_OUT)]
-timing_summary "After repair"
-
+# The repaired database is timed on its own extraction by the next session
+# of eco_extract.tcl.
 orfs_write_db $::env(RESULTS_DIR)/$::env(TOP_REPAIR_OUT)

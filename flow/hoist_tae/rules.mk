@@ -89,33 +89,50 @@ TOP_ECO = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_corner.tcl
 # that the repair did not touch. The session is then run again with that
 # pin's net rerouted as well, at most three times.
 define top_eco
-	pins=""; \
+	pins=$(TOP_LOGS)/5_2_route_eco_$(1).pins; : > $$pins; \
 	for try in 1 2 3 4; do \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco_$(1) "TOP_ECO_PINS=$$pins" $(2) && exit 0; \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco_$(1) TOP_ECO_PINS_FILE=$$pins $(2) && exit 0; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/5_2_route_eco_$(1).log | head -1); \
 	  [ -n "$$pin" ] && [ $$try -lt 4 ] || exit 1; \
-	  echo "ECO $(1): try $$try stopped on $$pin without an access point"; \
-	  pins="$$pins $$pin"; \
+	  echo "ECO $(1): try $$try stopped on a pin without an access point: $$pin"; \
+	  printf '%s\n' "$$pin" >> $$pins; \
 	done
 endef
 
-# The ECO is left out by default. Its incremental detailed route on the
-# routed top did not converge (576,841 violations at 30% of the first
-# iteration in run T06, against 14,354 for the whole first route), so the
-# routed database goes to sign-off as detailed routing left it.
-TOP_ROUTE_ECO ?= 0
-
-$(TOP_RESULTS)/5_2_route.eco: $(TOP_RESULTS)/5_1_grt.repaired $(TOP_DIR)/eco_corner.tcl $(TOP_DIR)/escape_names.tcl
+# Detailed routing, then the tree's pad-buffer names escaped (names only).
+# The routed database is kept as 5_2_route_drt.odb, which the ECO reads, so
+# that the ECO can be run again without routing again.
+$(TOP_RESULTS)/5_2_route_drt.odb: $(TOP_RESULTS)/5_1_grt.repaired $(TOP_DIR)/escape_names.tcl
 	$(TOP_ORFS) $(TOP_RESULTS)/5_2_route.odb
-ifeq ($(TOP_ROUTE_ECO),1)
-	$(call top_eco,setup,CORNERS=slow TOP_REPAIR_KIND=setup \
-	  TOP_REPAIR_IN=5_2_route.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_setup.odb)
-	$(call top_eco,hold,CORNERS=fast TOP_REPAIR_KIND=hold \
-	  TOP_REPAIR_IN=5_2_route_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_hold.odb)
-	cp $(TOP_RESULTS)/5_2_route_hold.odb $(TOP_RESULTS)/5_2_route.odb
-endif
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/escape_names.tcl RUN_LOG_NAME_STEM=5_2_route_names \
 	  TOP_NAMES_IN=5_2_route.odb
+	cp $(TOP_RESULTS)/5_2_route.odb $@
+
+# The ECO sessions, setup and slew at the slow corner and then hold at the
+# fast, give 5_2_route.odb. With TOP_ROUTE_ECO = 0 the routed database goes
+# on as detailed routing left it.
+TOP_ROUTE_ECO ?= 1
+
+# Each ECO session reads the SPEF of its input, written by an extraction
+# session of its own; the last extraction times the result at the slow corner.
+TOP_EXTRACT = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_extract.tcl
+
+$(TOP_RESULTS)/5_2_route.eco: $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_DIR)/eco_corner.tcl $(TOP_DIR)/eco_extract.tcl
+ifeq ($(TOP_ROUTE_ECO),1)
+	$(TOP_EXTRACT) RUN_LOG_NAME_STEM=5_2_route_extract_drt CORNERS=slow \
+	  TOP_EXTRACT_IN=5_2_route_drt.odb TOP_REPAIR_SDC=5_1_grt.sdc
+	$(call top_eco,setup,CORNERS=slow TOP_REPAIR_KIND=setup \
+	  TOP_REPAIR_IN=5_2_route_drt.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_setup.odb)
+	$(TOP_EXTRACT) RUN_LOG_NAME_STEM=5_2_route_extract_setup CORNERS=fast \
+	  TOP_EXTRACT_IN=5_2_route_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc
+	$(call top_eco,hold,CORNERS=fast TOP_REPAIR_KIND=hold \
+	  TOP_REPAIR_IN=5_2_route_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_hold.odb)
+	$(TOP_EXTRACT) RUN_LOG_NAME_STEM=5_2_route_extract_hold CORNERS=slow \
+	  TOP_EXTRACT_IN=5_2_route_hold.odb TOP_REPAIR_SDC=5_1_grt.sdc
+	cp $(TOP_RESULTS)/5_2_route_hold.odb $(TOP_RESULTS)/5_2_route.odb
+else
+	cp $< $(TOP_RESULTS)/5_2_route.odb
+endif
 	touch $@
 
 top-route: $(TOP_RESULTS)/5_2_route.eco

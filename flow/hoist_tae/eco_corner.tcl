@@ -142,45 +142,13 @@ dict for {name pins} [net_pins] {
   }
 }
 
-# Cells that abut a changed cell in its row get new pin access, and the
-# router stops on a pin of theirs that keeps its old wire but has lost its
-# access point (DRT-1231; in run T07 the SE pin of a flop beside the new hold
-# buffers). Their nets are routed again too.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places_before $name] &&
-      [dict get $places_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  lappend changed $inst
-}
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} continue
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list $inst [$box xMin] [$box xMax]]
-}
-set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} continue
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry other xmin xmax
-    if {$xmax < [$box xMin] - $reach || $xmin > [$box xMax] + $reach || $other eq $inst} continue
-    incr neighbours
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set dirty [$net getName] 1
-      }
-    }
-  }
-}
-utl::info FLW 977 "[llength $changed] cells changed, $neighbours cells beside them"
-
-# Pins that an earlier try of this session left without an access point
-# (DRT-1231) lie on nets that the repair did not touch. Their wires go too,
-# so that the router takes them again. The make rule writes them one a line,
+# A worker of the router that takes up an untouched net whose pin has no
+# access point inside the worker's box stops the router (DRT-1231). Neither
+# routing again the nets of the cells that abut a changed cell nor running
+# pin_access first and routing again the nets of pins without an access
+# point foresaw such a pin in run T07 (the latter found none, and raised the
+# first iteration's violations from about 2,300 to 8,000), so the pins that
+# earlier tries stopped on are routed again, and each try adds one. The make rule writes them one a line,
 # as the router names them, to a file, since a make variable would expand
 # the '$' in a register's name.
 set retried {}

@@ -87,9 +87,10 @@ TOP_ECO = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_corner.tcl
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the repair did not touch. The session is then run again with that
-# pin's net rerouted as well, at most three times.
+# pin's net rerouted as well, at most three times. The pins are kept in the
+# build folder, so that a later run of the session starts with them.
 define top_eco
-	pins=$(TOP_LOGS)/5_2_route_eco_$(1).pins; : > $$pins; \
+	pins=$(TOP_LOGS)/5_2_route_eco_$(1).pins; touch $$pins; \
 	for try in 1 2 3 4; do \
 	  $(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco_$(1) TOP_ECO_PINS_FILE=$$pins $(2) && exit 0; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/5_2_route_eco_$(1).log | head -1); \
@@ -114,26 +115,41 @@ $(TOP_RESULTS)/5_2_route_drt.odb: $(TOP_RESULTS)/5_1_grt.repaired $(TOP_DIR)/esc
 TOP_ROUTE_ECO ?= 1
 
 # Each ECO session reads the SPEF of its input, written by an extraction
-# session of its own; the last extraction times the result at the slow corner.
+# session of its own; the last extraction times the result at the slow
+# corner. TOP_ECO_HOLD = 0 leaves out the fast corner's session.
 TOP_EXTRACT = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_extract.tcl
+TOP_ECO_HOLD ?= 1
 
-$(TOP_RESULTS)/5_2_route.eco: $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_DIR)/eco_corner.tcl $(TOP_DIR)/eco_extract.tcl
-ifeq ($(TOP_ROUTE_ECO),1)
+$(TOP_RESULTS)/5_2_route_setup.odb: $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_DIR)/eco_corner.tcl $(TOP_DIR)/eco_extract.tcl
 	$(TOP_EXTRACT) RUN_LOG_NAME_STEM=5_2_route_extract_drt CORNERS=slow \
 	  TOP_EXTRACT_IN=5_2_route_drt.odb TOP_REPAIR_SDC=5_1_grt.sdc
 	$(call top_eco,setup,CORNERS=slow TOP_REPAIR_KIND=setup \
 	  TOP_REPAIR_IN=5_2_route_drt.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_setup.odb)
+
+$(TOP_RESULTS)/5_2_route_hold.odb: $(TOP_RESULTS)/5_2_route_setup.odb
 	$(TOP_EXTRACT) RUN_LOG_NAME_STEM=5_2_route_extract_setup CORNERS=fast \
 	  TOP_EXTRACT_IN=5_2_route_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc
 	$(call top_eco,hold,CORNERS=fast TOP_REPAIR_KIND=hold \
 	  TOP_REPAIR_IN=5_2_route_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_hold.odb)
-	$(TOP_EXTRACT) RUN_LOG_NAME_STEM=5_2_route_extract_hold CORNERS=slow \
-	  TOP_EXTRACT_IN=5_2_route_hold.odb TOP_REPAIR_SDC=5_1_grt.sdc
-	cp $(TOP_RESULTS)/5_2_route_hold.odb $(TOP_RESULTS)/5_2_route.odb
+
+ifeq ($(TOP_ROUTE_ECO),1)
+TOP_ECO_LAST = $(if $(filter 1,$(TOP_ECO_HOLD)),5_2_route_hold.odb,5_2_route_setup.odb)
 else
-	cp $< $(TOP_RESULTS)/5_2_route.odb
+TOP_ECO_LAST = 5_2_route_drt.odb
 endif
-	touch $@
+
+# The stamp names the database that it copied, so that a change of
+# TOP_ROUTE_ECO or TOP_ECO_HOLD makes the copy again.
+$(TOP_RESULTS)/5_2_route.eco: $(TOP_RESULTS)/$(TOP_ECO_LAST) FORCE
+	@if [ "$$(cat $@ 2>/dev/null)" != "$(TOP_ECO_LAST)" ] || [ $< -nt $@ ]; then \
+	  set -e; \
+	  if [ "$(TOP_ECO_LAST)" != 5_2_route_drt.odb ]; then \
+	    $(TOP_EXTRACT) RUN_LOG_NAME_STEM=5_2_route_extract_final CORNERS=slow \
+	      TOP_EXTRACT_IN=$(TOP_ECO_LAST) TOP_REPAIR_SDC=5_1_grt.sdc; \
+	  fi; \
+	  cp $< $(TOP_RESULTS)/5_2_route.odb; \
+	  echo $(TOP_ECO_LAST) > $@; \
+	fi
 
 top-route: $(TOP_RESULTS)/5_2_route.eco
 	$(TOP_ORFS) route

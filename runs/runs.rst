@@ -33,4 +33,5 @@ T03    top placement            0 (+12.1)       0               --            --
 T04    top clock tree           --              --              --            --         --     170,843 die  trunk, pads, M7 every 5.4 um
 T05    top sign-off             -10.4           -10.4           -89.1 (FF)    0          0      170,843 die  routed, FAIL: slack, slews
 T06    top sign-off             -23.6           -23.6           -14.4 (SS)    0          0      170,843 die  branch trees, FAIL: slack
+T07    top ECO after routing    -23.6 (T06)     --              --            --         --     170,843 die  ECO route stops, DRT-1231
 =====  =======================  ==============  ==============  ============  =========  =====  ===========  ===========================

@@ -110,9 +110,11 @@ $(TOP_RESULTS)/5_2_route_drt.odb: $(TOP_RESULTS)/5_1_grt.repaired $(TOP_DIR)/esc
 	cp $(TOP_RESULTS)/5_2_route.odb $@
 
 # The ECO sessions, setup and slew at the slow corner and then hold at the
-# fast, give 5_2_route.odb. With TOP_ROUTE_ECO = 0 the routed database goes
-# on as detailed routing left it.
-TOP_ROUTE_ECO ?= 1
+# fast, give 5_2_route.odb. With TOP_ROUTE_ECO = 0, the default, the routed
+# database goes on as detailed routing left it: in run T07 the slow session's
+# detailed route stopped on DRT-1231 in each of five tries, on a scan pin of
+# an untouched net each time, so the stage does not yet finish.
+TOP_ROUTE_ECO ?= 0
 
 # Each ECO session reads the SPEF of its input, written by an extraction
 # session of its own; the last extraction times the result at the slow

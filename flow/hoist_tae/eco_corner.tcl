@@ -18,12 +18,8 @@ proc timing_summary {title} {
   report_worst_slack -min
   report_tns
   report_check_types -max_slew -max_capacitance
+  puts "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
 }
-
-# Extracted parasitics of the input, written by eco_extract.tcl in a session
-# of its own (see there why)
-read_spef $::env(RESULTS_DIR)/[file rootname $::env(TOP_REPAIR_IN)].spef
-timing_summary "Before repair"
 
 # Places and pins before the repair
 proc instance_places {} {
@@ -50,7 +46,7 @@ proc net_pins {} {
 set places_before [instance_places]
 set pins_before   [net_pins]
 
-# Clock edits (slow session only)
+# Clock edits (the fast session, which runs first)
 # Two edits to the divider's clock, each cited to the sign-off reports of run
 # T06 (slow corner, early arrivals):
 # - axi_clk's registers came 19.5 ps after core_clk's on average in flat
@@ -99,30 +95,79 @@ proc eco_clock_edits {pads} {
   }
   utl::info FLW 975 "divider pad on [$port_net getName], $pads pad buffers on the mux's test input"
 }
-if {$kind eq "setup"} {
+# Global routing follows every change from here on, the clock edits too.
+global_route -start_incremental
+
+# The clock edits go into the first session, the fast corner's.
+if {$kind eq "hold"} {
   eco_clock_edits $test_pads
   global_connect
 }
+
+# Parasitics: every net is first estimated from placement, and then the
+# extraction of the routed database (written by eco_extract.tcl in a session
+# of its own) overrides the nets that it holds, except the nets that the
+# clock edits or an earlier session changed: a copy of the extraction leaves
+# those out (spef_drop_nets.py), so that they keep their estimates. The
+# repair estimates each net that it changes itself. Without the estimate, the
+# repair timed the nets that it made on wire load models (EST-0027 in run
+# T07); estimated before the clock edits, the repair stopped on EST-0104
+# (nets changed since the estimate).
+set changed_before {}
+set nets_in $::env(RESULTS_DIR)/[file rootname $::env(TOP_REPAIR_IN)].nets
+if {[file exists $nets_in]} {
+  set file [open $nets_in]
+  set changed_before [split [string trim [read $file]] "\n"]
+  close $file
+}
+set edited {}
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend edited $name
+  }
+}
+estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/$::env(TOP_REPAIR_SPEF)
+set dropped [lsort -unique [concat $changed_before $edited]]
+if {[llength $dropped] > 0} {
+  set list $::env(RESULTS_DIR)/[file rootname $::env(TOP_REPAIR_OUT)]_in.nets
+  set file [open $list w]
+  puts $file [join $dropped "\n"]
+  close $file
+  set copy $::env(RESULTS_DIR)/[file rootname $::env(TOP_REPAIR_OUT)]_in.spef
+  puts [exec python3 $::env(TOP_DIR)/spef_drop_nets.py $spef $list $copy]
+  set spef $copy
+}
+read_spef $spef
+timing_summary "Before repair"
 
 # Repair
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-global_route -start_incremental
-# The slow session repairs hold as well, since the fast session's hold
-# buffers are the only other repair and the slow corner's hold is signed off
-# too.
+# The fast session runs first and repairs hold. The slow session then repairs
+# slew, setup and the slow corner's hold, which it signs off too, without
+# removing buffers, so that the fast session's hold buffers stay. Since the
+# route stage routes every net again, each repair keeps a margin: 5 ps of
+# setup, 10 ps of hold, and slews repaired to 70% of their limit with no wire
+# longer than 150 um. Without the slew margin, the repair left 62 of the
+# extraction's slew misses untouched (a probe on run T06's top): nets of about
+# 200 to 265 um into a partition's pins, which the extraction loads with about
+# 30% more capacitance than the estimate that the repair buffers by (54.5 fF
+# against 42 fF on part_pil_data[762]).
 if {$kind eq "setup"} {
   repair_design_helper
-  repair_timing_helper
+  log_cmd repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 150 -verbose
+  repair_timing_helper -skip_buffer_removal -setup_margin 5 -hold_margin 10
 } else {
-  repair_timing_helper -hold -max_buffer_percent 40
+  repair_timing_helper -hold -hold_margin 10 -max_buffer_percent 40
 }
 detailed_placement
 check_placement -verbose
 
 # Wires of every net whose pins changed or whose cells moved or were resized
-# are removed, so that the router takes them again.
+# are removed, so that no wire ends off its pins; the route stage removes
+# the rest.
 set block [ord::get_db_block]
 set dirty [dict create]
 foreach inst [$block getInsts] {
@@ -142,32 +187,6 @@ dict for {name pins} [net_pins] {
   }
 }
 
-# A worker of the router that takes up an untouched net whose pin has no
-# access point inside the worker's box stops the router (DRT-1231). Neither
-# routing again the nets of the cells that abut a changed cell nor running
-# pin_access first and routing again the nets of pins without an access
-# point foresaw such a pin in run T07 (the latter found none, and raised the
-# first iteration's violations from about 2,300 to 8,000), so the pins that
-# earlier tries stopped on are routed again, and each try adds one. The make rule writes them one a line,
-# as the router names them, to a file, since a make variable would expand
-# the '$' in a register's name.
-set retried {}
-if {[info exists ::env(TOP_ECO_PINS_FILE)] && [file exists $::env(TOP_ECO_PINS_FILE)]} {
-  set file [open $::env(TOP_ECO_PINS_FILE)]
-  set retried [split [string trim [read $file]] "\n"]
-  close $file
-}
-foreach pin $retried {
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 966 "no pin $pin, which an earlier try named"
-  }
-  dict set dirty [[$iterm getNet] getName] 1
-}
-utl::info FLW 978 "[llength $retried] pins named by earlier tries"
-
 set destroyed 0
 foreach name [dict keys $dirty] {
   set net [$block findNet $name]
@@ -179,26 +198,16 @@ foreach name [dict keys $dirty] {
 utl::info FLW 963 "[dict size $dirty] nets changed, wires of $destroyed removed"
 global_connect
 
-# Routing of the changed nets
+# Routing: the guides of the changed nets. Detailed routing is the next
+# stage (eco_route.tcl), once both sessions have run.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$kind.rpt
+timing_summary "After repair"
 
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_${kind}_drc.rpt -verbose 1 {*}$arguments
+# The nets changed by this session and the earlier one, for the next
+# session's copy of the extraction and for the record
+set nets_out $::env(RESULTS_DIR)/[file rootname $::env(TOP_REPAIR_OUT)].nets
+set file [open $nets_out w]
+puts $file [join [lsort -unique [concat $changed_before [dict keys $dirty]]] "\n"]
+close $file
 
-set violations [detailed_route_num_drvs]
-utl::info FLW 964 "$violations routing violations after the ECO"
-if {$violations > 0} {
-  utl::error FLW 965 "the ECO left $violations routing violations"
-}
-
-# The repaired database is timed on its own extraction by the next session
-# of eco_extract.tcl.
 orfs_write_db $::env(RESULTS_DIR)/$::env(TOP_REPAIR_OUT)

@@ -80,25 +80,11 @@ $(TOP_RESULTS)/5_1_grt.repaired: $(TOP_RESULTS)/4_cts.repaired
 	  TOP_REPAIR_IN=5_1_grt.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_1_grt.odb
 	touch $@
 
-# What is left after detailed routing is repaired on extracted parasitics,
-# setup and slew at the slow corner and then hold at the fast, each session
-# routing again what it changed.
-TOP_ECO = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_corner.tcl
-
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the repair did not touch. The session is then run again with that
-# pin's net rerouted as well, at most three times. The pins are kept in the
-# build folder, so that a later run of the session starts with them.
-define top_eco
-	pins=$(TOP_LOGS)/5_2_route_eco_$(1).pins; touch $$pins; \
-	for try in 1 2 3 4; do \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco_$(1) TOP_ECO_PINS_FILE=$$pins $(2) && exit 0; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/5_2_route_eco_$(1).log | head -1); \
-	  [ -n "$$pin" ] && [ $$try -lt 4 ] || exit 1; \
-	  echo "ECO $(1): try $$try stopped on a pin without an access point: $$pin"; \
-	  printf '%s\n' "$$pin" >> $$pins; \
-	done
-endef
+# What is left after detailed routing is repaired on extracted parasitics:
+# hold at the fast corner first, then slew, setup and the slow corner's hold,
+# each in a session of its own, and the top is then routed again.
+TOP_ECO     = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_corner.tcl TOP_DIR=$(TOP_DIR)
+TOP_EXTRACT = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_extract.tcl
 
 # Detailed routing, then the tree's pad-buffer names escaped (names only).
 # The routed database is kept as 5_2_route_drt.odb, which the ECO reads, so
@@ -109,46 +95,40 @@ $(TOP_RESULTS)/5_2_route_drt.odb: $(TOP_RESULTS)/5_1_grt.repaired $(TOP_DIR)/esc
 	  TOP_NAMES_IN=5_2_route.odb
 	cp $(TOP_RESULTS)/5_2_route.odb $@
 
-# The ECO sessions, setup and slew at the slow corner and then hold at the
-# fast, give 5_2_route.odb. With TOP_ROUTE_ECO = 0, the default, the routed
-# database goes on as detailed routing left it: in run T07 the slow session's
-# detailed route stopped on DRT-1231 in each of five tries, on a scan pin of
-# an untouched net each time, so the stage does not yet finish.
-TOP_ROUTE_ECO ?= 0
-
-# Each ECO session reads the SPEF of its input, written by an extraction
-# session of its own; the last extraction times the result at the slow
-# corner. TOP_ECO_HOLD = 0 leaves out the fast corner's session.
-TOP_EXTRACT = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_extract.tcl
-TOP_ECO_HOLD ?= 1
-
-$(TOP_RESULTS)/5_2_route_setup.odb: $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_DIR)/eco_corner.tcl $(TOP_DIR)/eco_extract.tcl
+# Both ECO sessions read this extraction of the routed top (one set of
+# extraction rules serves every corner of the kit).
+$(TOP_RESULTS)/5_2_route_drt.spef: $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_DIR)/eco_extract.tcl
 	$(TOP_EXTRACT) RUN_LOG_NAME_STEM=5_2_route_extract_drt CORNERS=slow \
 	  TOP_EXTRACT_IN=5_2_route_drt.odb TOP_REPAIR_SDC=5_1_grt.sdc
-	$(call top_eco,setup,CORNERS=slow TOP_REPAIR_KIND=setup \
-	  TOP_REPAIR_IN=5_2_route_drt.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_setup.odb)
 
-$(TOP_RESULTS)/5_2_route_hold.odb: $(TOP_RESULTS)/5_2_route_setup.odb
-	$(TOP_EXTRACT) RUN_LOG_NAME_STEM=5_2_route_extract_setup CORNERS=fast \
-	  TOP_EXTRACT_IN=5_2_route_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc
-	$(call top_eco,hold,CORNERS=fast TOP_REPAIR_KIND=hold \
-	  TOP_REPAIR_IN=5_2_route_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_hold.odb)
+$(TOP_RESULTS)/5_2_route_hold.odb: $(TOP_RESULTS)/5_2_route_drt.spef $(TOP_DIR)/eco_corner.tcl
+	rm -f $(TOP_RESULTS)/5_2_route_drt.nets
+	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco_hold CORNERS=fast TOP_REPAIR_KIND=hold \
+	  TOP_REPAIR_IN=5_2_route_drt.odb TOP_REPAIR_SPEF=5_2_route_drt.spef \
+	  TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_hold.odb
 
-ifeq ($(TOP_ROUTE_ECO),1)
-TOP_ECO_LAST = $(if $(filter 1,$(TOP_ECO_HOLD)),5_2_route_hold.odb,5_2_route_setup.odb)
-else
-TOP_ECO_LAST = 5_2_route_drt.odb
-endif
+$(TOP_RESULTS)/5_2_route_setup.odb: $(TOP_RESULTS)/5_2_route_hold.odb $(TOP_DIR)/spef_drop_nets.py
+	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco_setup CORNERS=slow TOP_REPAIR_KIND=setup \
+	  TOP_REPAIR_IN=5_2_route_hold.odb TOP_REPAIR_SPEF=5_2_route_drt.spef \
+	  TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_setup.odb
+
+# An incremental detailed route of the repaired top stopped on DRT-1231 in
+# each of six tries of run T07, so the route stage routes every net again on
+# the kept guides.
+$(TOP_RESULTS)/5_2_route_eco.odb: $(TOP_RESULTS)/5_2_route_setup.odb $(TOP_DIR)/eco_route.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco_route \
+	  TOP_ROUTE_IN=5_2_route_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_ROUTE_OUT=5_2_route_eco.odb
+
+# With TOP_ROUTE_ECO = 0 the routed database goes on as detailed routing left
+# it.
+TOP_ROUTE_ECO ?= 1
+TOP_ECO_LAST = $(if $(filter 1,$(TOP_ROUTE_ECO)),5_2_route_eco.odb,5_2_route_drt.odb)
 
 # The stamp names the database that it copied, so that a change of
-# TOP_ROUTE_ECO or TOP_ECO_HOLD makes the copy again.
+# TOP_ROUTE_ECO makes the copy again.
 $(TOP_RESULTS)/5_2_route.eco: $(TOP_RESULTS)/$(TOP_ECO_LAST) FORCE
 	@if [ "$$(cat $@ 2>/dev/null)" != "$(TOP_ECO_LAST)" ] || [ $< -nt $@ ]; then \
 	  set -e; \
-	  if [ "$(TOP_ECO_LAST)" != 5_2_route_drt.odb ]; then \
-	    $(TOP_EXTRACT) RUN_LOG_NAME_STEM=5_2_route_extract_final CORNERS=slow \
-	      TOP_EXTRACT_IN=$(TOP_ECO_LAST) TOP_REPAIR_SDC=5_1_grt.sdc; \
-	  fi; \
 	  cp $< $(TOP_RESULTS)/5_2_route.odb; \
 	  echo $(TOP_ECO_LAST) > $@; \
 	fi

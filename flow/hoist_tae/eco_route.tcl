@@ -1,0 +1,62 @@
+# ==============================================================================
+# eco_route.tcl : detailed route of the repaired top, every wire anew
+# ==============================================================================
+
+# The ECO sessions (eco_corner.tcl) leave the routed top with the guides of
+# every net, the changed ones routed again globally, and the wires of the
+# unchanged nets. An incremental detailed route on it stopped on DRT-1231 (a
+# pin of an untouched net without an access point inside a worker's box) in
+# each of six tries of run T07, on a new pin each time. This stage removes
+# every signal and clock wire and routes the whole top again on the kept
+# guides, with the flow's own arguments, as its detailed routing stage does.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(TOP_ROUTE_IN) $::env(TOP_REPAIR_SDC)
+set_propagated_clock [all_clocks]
+
+if {![grt::have_routes]} {
+  utl::error FLW 1021 "$::env(TOP_ROUTE_IN) holds no route guides"
+}
+
+set block [ord::get_db_block]
+set removed 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+      [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+utl::info FLW 1022 "wires of $removed nets removed"
+if {[llength $unguided] > 0} {
+  utl::error FLW 1023 "[llength $unguided] connected nets without guides, e.g. [lindex $unguided 0]"
+}
+
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+  -drc_report_iter_step 5 -verbose 1 {*}$arguments
+
+set violations [detailed_route_num_drvs]
+utl::info FLW 964 "$violations routing violations after the ECO's route"
+if {$violations > 0} {
+  utl::error FLW 965 "the ECO's route left $violations routing violations"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 1024 "the ECO's route left unrouted nets"
+}
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/$::env(TOP_ROUTE_OUT)

@@ -8,6 +8,11 @@ if {[llength $::env(CORNERS)] != 1} {
   utl::error FLW 962 "repair with one corner loaded, not $::env(CORNERS)"
 }
 set kind $::env(TOP_REPAIR_KIND)
+# The shift mode's SDC places its port delays at scan_clk's mean arrival
+# (at_mean_arrival), which it measures only on a built tree; without this the
+# input delays stood at the ideal edge and the session read -289.7 ps of hold
+# at FF on input paths that sign-off passes.
+set ::clock_tree_built 1
 load_design $::env(TOP_REPAIR_IN) $::env(TOP_REPAIR_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
@@ -98,10 +103,52 @@ proc eco_clock_edits {pads} {
 # Global routing follows every change from here on, the clock edits too.
 global_route -start_incremental
 
-# The clock edits go into the first session, the fast corner's.
-if {$kind eq "hold"} {
-  eco_clock_edits $test_pads
-  global_connect
+# Further pad buffers on the mux's test input, between the last one and the
+# mux, up to TOP_ECO_TEST_PADS in all (second ECO round: five, two more).
+# Cited to the sign-off of run T08: in the shift mode the output hold of
+# axi_clk_out against scan_clk's mean arrival missed by 7.6 ps at FF and
+# 0.3 ps at TT, and the shift mode's hold on AXI-to-core paths by 10.1 ps at
+# FF, with three pad buffers.
+proc eco_test_pad {pads} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(TOP_PAD_BUFFER)]
+  set last 0
+  while {[$block findInst core_clk_test_pad_[expr {$last + 1}]] ne "NULL"} {
+    incr last
+  }
+  if {$last == 0} {
+    utl::error FLW 1025 "no pad buffer on the mux's test input to add to"
+  }
+  for {} {$last < $pads} {incr last} {
+    set test_input [[$block findInst {u_divider\/u_clock_mux}] findITerm A2]
+    set previous [$block findInst core_clk_test_pad_$last]
+    if {[$test_input getNet] ne [[$previous findITerm Y] getNet]} {
+      utl::error FLW 1026 "the clock mux's test input is not on core_clk_test_pad_$last"
+    }
+    lassign [$test_input getAvgXY] - x y
+    set name core_clk_test_pad_[expr {$last + 1}]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x [expr {$y + round(($last + 1) * 0.27 * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$test_input getNet]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    $test_input disconnect
+    $test_input connect $output
+  }
+  utl::info FLW 1027 "$last pad buffers on the mux's test input"
+}
+
+# The clock edits go into the first session of a round (TOP_ECO_EDITS):
+# clock, the two edits above; test_pad, more pad buffers; none.
+set edits [expr {[info exists ::env(TOP_ECO_EDITS)] ? $::env(TOP_ECO_EDITS) : "none"}]
+switch $edits {
+  clock    { eco_clock_edits $test_pads; global_connect }
+  test_pad { eco_test_pad $test_pads; global_connect }
+  none     {}
+  default  { utl::error FLW 1028 "unknown TOP_ECO_EDITS $edits" }
 }
 
 # Parasitics: every net is first estimated from placement, and then the
@@ -139,6 +186,17 @@ if {[llength $dropped] > 0} {
   set spef $copy
 }
 read_spef $spef
+# A mode whose SDC places its port delays at a clock's mean arrival is read
+# again once the parasitics are in, so that it chooses its reference pin on
+# them, as sign-off does (read without them, the shift mode's SDC took a
+# register at 290.0 ps at FF as its reference).
+set sdc_file [open $::env(RESULTS_DIR)/$::env(TOP_REPAIR_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {[string match *at_mean_arrival* $sdc_text]} {
+  read_sdc $::env(RESULTS_DIR)/$::env(TOP_REPAIR_SDC)
+  set_propagated_clock [all_clocks]
+}
 timing_summary "Before repair"
 
 # Repair

@@ -6,7 +6,7 @@
 # every net, the changed ones routed again globally, and the wires of the
 # unchanged nets. An incremental detailed route on it stopped on DRT-1231 (a
 # pin of an untouched net without an access point inside a worker's box) in
-# each of six tries of run T07, on a new pin each time. This stage removes
+# every try of run T07 that was not stopped by hand, on a new pin each time. This stage removes
 # every signal and clock wire and routes the whole top again on the kept
 # guides, with the flow's own arguments, as its detailed routing stage does.
 

@@ -104,7 +104,7 @@ $(TOP_RESULTS)/5_2_route_drt.spef: $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_DIR)/e
 $(TOP_RESULTS)/5_2_route_hold.odb: $(TOP_RESULTS)/5_2_route_drt.spef $(TOP_DIR)/eco_corner.tcl
 	rm -f $(TOP_RESULTS)/5_2_route_drt.nets
 	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco_hold CORNERS=fast TOP_REPAIR_KIND=hold \
-	  TOP_REPAIR_IN=5_2_route_drt.odb TOP_REPAIR_SPEF=5_2_route_drt.spef \
+	  TOP_ECO_EDITS=clock TOP_REPAIR_IN=5_2_route_drt.odb TOP_REPAIR_SPEF=5_2_route_drt.spef \
 	  TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_hold.odb
 
 $(TOP_RESULTS)/5_2_route_setup.odb: $(TOP_RESULTS)/5_2_route_hold.odb $(TOP_DIR)/spef_drop_nets.py
@@ -113,16 +113,55 @@ $(TOP_RESULTS)/5_2_route_setup.odb: $(TOP_RESULTS)/5_2_route_hold.odb $(TOP_DIR)
 	  TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_setup.odb
 
 # An incremental detailed route of the repaired top stopped on DRT-1231 in
-# each of six tries of run T07, so the route stage routes every net again on
-# the kept guides.
+# every try of run T07 that was not stopped by hand, so the route stage
+# routes every net again on the kept guides (64 minutes on 12 threads in run
+# T08).
 $(TOP_RESULTS)/5_2_route_eco.odb: $(TOP_RESULTS)/5_2_route_setup.odb $(TOP_DIR)/eco_route.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco_route \
 	  TOP_ROUTE_IN=5_2_route_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_ROUTE_OUT=5_2_route_eco.odb
 
-# With TOP_ROUTE_ECO = 0 the routed database goes on as detailed routing left
-# it.
+# A second round repairs what the sign-off of the first round's result
+# (run T08) still found: hold in the shift mode, at FF and at SS, with one
+# more pad buffer on the clock mux's test input, and then hold at FF and
+# setup at SS in the func mode, on the extraction of the first round's route.
+TOP_SHIFT_SDC = constraints/hoist_tae.shift.sdc
+$(TOP_RESULTS)/5_2_route_eco.spef: $(TOP_RESULTS)/5_2_route_eco.odb
+	$(TOP_EXTRACT) RUN_LOG_NAME_STEM=5_2_route_extract_eco CORNERS=slow \
+	  TOP_EXTRACT_IN=5_2_route_eco.odb TOP_REPAIR_SDC=5_1_grt.sdc
+
+$(TOP_RESULTS)/5_2_route_eco2_sff.odb: $(TOP_RESULTS)/5_2_route_eco.spef $(TOP_SHIFT_SDC)
+	rm -f $(TOP_RESULTS)/5_2_route_eco.nets
+	cp $(TOP_SHIFT_SDC) $(TOP_RESULTS)/5_2_route_shift.sdc
+	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco2_sff CORNERS=fast TOP_REPAIR_KIND=hold \
+	  TOP_ECO_EDITS=test_pad TOP_ECO_TEST_PADS=5 TOP_REPAIR_IN=5_2_route_eco.odb TOP_REPAIR_SPEF=5_2_route_eco.spef \
+	  TOP_REPAIR_SDC=5_2_route_shift.sdc TOP_REPAIR_OUT=5_2_route_eco2_sff.odb
+
+$(TOP_RESULTS)/5_2_route_eco2_sss.odb: $(TOP_RESULTS)/5_2_route_eco2_sff.odb
+	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco2_sss CORNERS=slow TOP_REPAIR_KIND=hold \
+	  TOP_REPAIR_IN=5_2_route_eco2_sff.odb TOP_REPAIR_SPEF=5_2_route_eco.spef \
+	  TOP_REPAIR_SDC=5_2_route_shift.sdc TOP_REPAIR_OUT=5_2_route_eco2_sss.odb
+
+$(TOP_RESULTS)/5_2_route_eco2_hold.odb: $(TOP_RESULTS)/5_2_route_eco2_sss.odb
+	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco2_hold CORNERS=fast TOP_REPAIR_KIND=hold \
+	  TOP_REPAIR_IN=5_2_route_eco2_sss.odb TOP_REPAIR_SPEF=5_2_route_eco.spef \
+	  TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_eco2_hold.odb
+
+$(TOP_RESULTS)/5_2_route_eco2_setup.odb: $(TOP_RESULTS)/5_2_route_eco2_hold.odb
+	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco2_setup CORNERS=slow TOP_REPAIR_KIND=setup \
+	  TOP_REPAIR_IN=5_2_route_eco2_hold.odb TOP_REPAIR_SPEF=5_2_route_eco.spef \
+	  TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_eco2_setup.odb
+
+$(TOP_RESULTS)/5_2_route_eco2.odb: $(TOP_RESULTS)/5_2_route_eco2_setup.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco2_route \
+	  TOP_ROUTE_IN=5_2_route_eco2_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_ROUTE_OUT=5_2_route_eco2.odb
+
+# TOP_ROUTE_ECO: 0, the routed database as detailed routing left it; 1, the
+# first ECO round; 2, both rounds.
 TOP_ROUTE_ECO ?= 1
-TOP_ECO_LAST = $(if $(filter 1,$(TOP_ROUTE_ECO)),5_2_route_eco.odb,5_2_route_drt.odb)
+TOP_ECO_LAST = $(word $(TOP_ROUTE_ECO),5_2_route_eco.odb 5_2_route_eco2.odb)
+ifeq ($(TOP_ROUTE_ECO),0)
+TOP_ECO_LAST = 5_2_route_drt.odb
+endif
 
 # The stamp names the database that it copied, so that a change of
 # TOP_ROUTE_ECO makes the copy again.

@@ -328,20 +328,22 @@ clock-to-output, the clock mux and the AXI tree, the mean arrival of
 axi_clk's registers lies within 15 ps of core_clk's. The tree hook chooses
 the tap and a pad buffer on the placement estimate. The routed tree of run
 T06 put axi_clk's registers 19.5 ps after core_clk's, 27 ps later than that
-estimate, so the ECO after routing is to move the divider's pad from the
-first trunk buffer's output to the core_clk pin's net, about 28 ps earlier.
-That ECO does not finish yet (its detailed route stops on DRT-1231, run
-T07), so the routed top has neither of its clock edits. The
+estimate, so the ECO after routing moves the divider's pad from the first
+trunk buffer's output to the core_clk pin's net. In run T08 that put
+axi_clk's registers 5.5 ps after core_clk's at SS, but 37.1 ps before them
+at FF, which misses the budget at the fast corner (flat timing; the cause of
+the difference between the corners was not traced). The
 AXI registers' root and each AXI clock gate are padded to the latest of
 them, and axi_clk_out is taken from a leaf of the AXI registers' tree.
 
 In the shift mode the clock mux passes core_clk to the AXI tree without the
 divider register, whose clock-to-output (with the mux's other input) is
-about 84 ps at the slow corner. The same ECO is to put three BUFx4 pad
-buffers on the mux's test input, so that the AXI registers are clocked at about the
-same time in both modes. Without them the shift mode's hold on AXI-to-core
-paths missed by up to 78.7 ps and axi_clk_out's output hold by 30 ps (run
-T06).
+about 84 ps at the slow corner. The ECO puts three BUFx4 pad buffers on the
+mux's test input, so that the AXI registers are clocked at about the same
+time in both modes. Without them the shift mode's hold on AXI-to-core paths
+missed by up to 78.7 ps and axi_clk_out's output hold by 30 ps (run T06); with
+them, by 10.1 ps and 7.6 ps at FF (run T08). A second ECO round adds two more
+(five in all), not yet signed off.
 
 The insertion delay is judged as the late (derated) arrival at the slow
 corner of the latest sink, SRAM clock pins included, from the block pin. It

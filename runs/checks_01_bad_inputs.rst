@@ -102,6 +102,7 @@ make ir-maps without the run names                fails, asking for LEVEL_PART_R
 Partition map with one row removed (ir-maps)      ERROR ir-maps: ... lacks 1 instances of the rail
 Activity file with an unparsed line               ERROR ...: unparsed line (make toggle-rates)
 A synchronizer named as axi_clk's source          func_slow_core_clk_skew_ps 446.17 100 FAIL
+SPEF cut off inside a net (spef_drop_nets.py)      spef_drop_nets: *D_NET _00385_ has no *END
 ================================================  ====================================================
 
 The last row ran on the databases of run T06 (make flat-timing
@@ -111,3 +112,8 @@ axi_clk needed no bad input, as it fails on run T06 itself (19.5 ps against
 15 ps). The even and weighted strap models have no independent reference,
 so only their loads (552 to 576 vias a partition and rail, shares adding
 to 1) were checked.
+
+The ECO's copy of the extraction (spef_drop_nets.py) was run on the first
+3,000,000 bytes of the routed top's extraction of run T06, and stopped with
+the error above and exit status 1; on the whole file with three listed nets
+it dropped the two that the file holds and counted the third as absent.

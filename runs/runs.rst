@@ -34,4 +34,5 @@ T04    top clock tree           --              --              --            --
 T05    top sign-off             -10.4           -10.4           -89.1 (FF)    0          0      170,843 die  routed, FAIL: slack, slews
 T06    top sign-off             -23.6           -23.6           -14.4 (SS)    0          0      170,843 die  branch trees, FAIL: slack
 T07    top ECO after routing    -23.6 (T06)     --              --            --         --     170,843 die  ECO route stops, DRT-1231
+T08    top sign-off             0 (+4.7)        0               -10.1 (FF)    0          0      170,843 die  ECO routed in full, OPEN
 =====  =======================  ==============  ==============  ============  =========  =====  ===========  ===========================

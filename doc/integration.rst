@@ -14,12 +14,11 @@ them. Ports and registers are defined in the interface specification, and
 the processing, clocks and floorplan in the design specification.
 
 The block is not signed off. The partition passes its whole sign-off (run
-P17). The routed top (run T08, the routed top of run T06 after the ECO)
-misses hold by up to 10.1 ps on the AXI clock's paths and the slew limit on
-one pin, and each miss that concerns the chip is stated in the section it
-belongs to. Every measured figure names the run that made it, and the top's
-figures are those of run T08, the latest routed top, unless a row names
-another. The records of the runs are kept with the project.
+P17). The routed top (run T09, the routed top of run T06 after two ECO
+rounds) misses hold by 1.0 ps on one AXI input in the shift mode at FF, and
+each miss that concerns the chip is stated in the section it belongs to.
+Every measured figure names the run that made it, and the top's figures are
+those of runs T08 and T09, the latest routed tops, as each row names. The records of the runs are kept with the project.
 
 1. Outline
 ==========
@@ -72,11 +71,11 @@ their parasitics (make flat-timing), and the mean arrival from sign-off.
 =============================================  ========  ===================  ===============
 Figure                                         Limit     Measured             Run
 =============================================  ========  ===================  ===============
-core_clk insertion, latest register            600 ps    565.6 ps             T08, flat
-axi_clk insertion, latest register             715 ps    532.1 ps             T08, flat
-core_clk skew                                  100 ps    81.5 ps              T08, flat
-axi_clk skew                                   100 ps    36.8 ps              T08, flat
-axi_clk mean after core_clk's, SS / FF         15 ps     5.5 / -37.1 ps       T08, flat
+core_clk insertion, latest register            600 ps    565.2 ps             T09, flat
+axi_clk insertion, latest register             715 ps    539.9 ps             T09, flat
+core_clk skew                                  100 ps    80.8 ps              T09, flat
+axi_clk skew                                   100 ps    36.6 ps              T09, flat
+axi_clk mean after core_clk's, SS / FF         15 ps     2.8 / -33.1 ps       T09, flat
 Partition clock pins                           --        279.3 to 284.7 ps    T06, tree stage
 Partitions' flops                              --        531.1 to 536.5 ps    T06, tree stage
 Partition, own pin to its registers (mean)     --        251.8 ps             P17, views
@@ -91,21 +90,23 @@ aligned with the FFT and the equalizer, the chip's tree must therefore
 deliver core_clk to the block's pin earlier than to the neighbours'
 registers, by the block's mean insertion, about 533 ps late at SS in run
 T06 (the partitions' flops). The design limit of 600 ps on the latest sink
-is the figure to plan the tree with, and run T08's latest sink lies at
-565.6 ps (flat timing).
+is the figure to plan the tree with, and run T09's latest sink lies at
+565.2 ps (flat timing).
 
 The top's registers hang on branch trees fed from the trunk's column points,
 each balanced to the partitions' flops at its column, so the port registers
 lie within sign-off's 50 ps of the mean. The divider register is the source
 of axi_clk and is left out of core_clk's figures. Its tap on the core_clk
-pin's net puts the mean of axi_clk's registers 5.5 ps after core_clk's at
-SS but 37.1 ps before them at FF (run T08), 22.1 ps over the block's own
+pin's net puts the mean of axi_clk's registers 2.8 ps after core_clk's at
+SS but 33.1 ps before them at FF (run T09), 18.1 ps over the block's own
 budget at the fast corner, which costs hold margin on paths from the AXI
-registers into the core. Because the AXI master runs on
+registers into the core (taken up by hold buffers in run T09). Because the AXI master runs on
 axi_clk_out, which leaves the block from the AXI registers' tree, axi_clk's
 insertion is not part of the AXI budgets. axi_clk_out is itself timed as
 data against core_clk (section 3), which bounds how late it leaves the
-block. In the shift mode its output hold misses by 7.6 ps at FF (run T08).
+block. In the shift mode its output hold missed by 7.6 ps at FF with three
+pad buffers on the clock mux's test input (run T08), and is met with five
+(run T09).
 
 3. Ports
 ========

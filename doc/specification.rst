@@ -343,7 +343,9 @@ mux's test input, so that the AXI registers are clocked at about the same
 time in both modes. Without them the shift mode's hold on AXI-to-core paths
 missed by up to 78.7 ps and axi_clk_out's output hold by 30 ps (run T06); with
 them, by 10.1 ps and 7.6 ps at FF (run T08). A second ECO round adds two more
-(five in all), not yet signed off.
+(five in all) and repairs hold in the shift mode too; in run T09 both of those
+misses are gone, and one AXI input misses hold at FF in the shift mode by
+1.0 ps.
 
 The insertion delay is judged as the late (derated) arrival at the slow
 corner of the latest sink, SRAM clock pins included, from the block pin. It

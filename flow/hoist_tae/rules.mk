@@ -120,9 +120,9 @@ $(TOP_RESULTS)/5_2_route_eco.odb: $(TOP_RESULTS)/5_2_route_setup.odb $(TOP_DIR)/
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco_route \
 	  TOP_ROUTE_IN=5_2_route_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_ROUTE_OUT=5_2_route_eco.odb
 
-# A second round repairs what the sign-off of the first round's result
-# (run T08) still found: hold in the shift mode, at FF and at SS, with one
-# more pad buffer on the clock mux's test input, and then hold at FF and
+# A second round (run T09) repairs what the sign-off of the first round's
+# result (run T08) still found: hold in the shift mode, at FF and at SS, with two
+# more pad buffers on the clock mux's test input, and then hold at FF and
 # setup at SS in the func mode, on the extraction of the first round's route.
 TOP_SHIFT_SDC = constraints/hoist_tae.shift.sdc
 $(TOP_RESULTS)/5_2_route_eco.spef: $(TOP_RESULTS)/5_2_route_eco.odb
@@ -157,7 +157,7 @@ $(TOP_RESULTS)/5_2_route_eco2.odb: $(TOP_RESULTS)/5_2_route_eco2_setup.odb
 
 # TOP_ROUTE_ECO: 0, the routed database as detailed routing left it; 1, the
 # first ECO round; 2, both rounds.
-TOP_ROUTE_ECO ?= 1
+TOP_ROUTE_ECO ?= 2
 TOP_ECO_LAST = $(word $(TOP_ROUTE_ECO),5_2_route_eco.odb 5_2_route_eco2.odb)
 ifeq ($(TOP_ROUTE_ECO),0)
 TOP_ECO_LAST = 5_2_route_drt.odb

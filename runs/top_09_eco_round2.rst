@@ -60,8 +60,12 @@ Every slew is within its limit, so the electrical row was removed. Setup is
 +8.2 ps, and every hold item passes but one: an AXI input at FF in the shift
 mode, by 1.0 ps, on a path that the shift-mode session at FF had read at
 +10.06 ps or more. Why the two differ by 11 ps on that path was not traced.
-The full sign-off of this run was started after the row was removed; its
-verdict is given below where it ended in this session.
+A full sign-off of this run, started before the row was removed, was
+stopped; its restart was refused, since the stopped run still held its
+folder, and a full run no longer fitted the session. Sign-off's other
+checks except drc ran with --only on this run (below). drc, which takes 45
+minutes on the top, was not run on run T09, so no SIGNOFF verdict of the
+whole sign-off stands for it; run T08's full sign-off passed drc.
 
 Flat timing
 -----------
@@ -87,3 +91,27 @@ sign-off reads +8.2 ps), and axi_clk's mean arrival at FF, 33.1 ps before
 core_clk's against the budget of 15 ps (2.8 ps after at SS). The second
 round's hold buffers took the early AXI clock's cost at FF; the offset
 itself is unchanged by the round and its cause at FF was not traced.
+
+Sign-off's other checks on this run (signoff run --only clocks, ir, lvs,
+routing, power, corners, constrained, sdc, exceptions, placement, grid,
+macros at commit be312d9) all passed::
+
+    PASS  power        3 of 3 items passed, 602 s
+    PASS  lvs          7 of 7 items passed, 757 s
+    PASS  clocks       13 of 13 items passed, 819 s
+    PASS  routing      6 of 6 items passed, 887 s
+    PASS  ir           2 of 2 items passed, 974 s
+    SIGNOFF PARTIAL hoist_tae (not signed off): 12 passed; not run: ... drc, parasitics, slack, electrical ...
+
+The top's own drop is 1.62% at the virus power and its power 324.3 mW, as in
+run T08.
+
+Own checks
+----------
+
+On this run: memory BIST passed all 24 SRAMs in 3,142 cycles on the final
+netlists of both levels, the four-state run found no unknown control output,
+SLVT is 0.38% of 396,558 logic cells and every channel is 10.008 um. make
+ir-total was started with a limit of 5 minutes and did not end within it, and
+the shift simulation through the 40 chains had not ended when the session
+closed; neither has a figure for this run (both passed on run T08).

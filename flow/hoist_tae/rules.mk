@@ -155,10 +155,51 @@ $(TOP_RESULTS)/5_2_route_eco2.odb: $(TOP_RESULTS)/5_2_route_eco2_setup.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco2_route \
 	  TOP_ROUTE_IN=5_2_route_eco2_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_ROUTE_OUT=5_2_route_eco2.odb
 
+# A third round (run T10) changes no wire: it swaps cells between their
+# threshold flavours, which share outline and pins, on the paths that the
+# sign-off of the second round (run T09) left below target: setup at SS in
+# the func mode to 20 ps (the flat timing read the pilot inputs' clock-gate
+# enables 11.4 to 11.8 ps worse than the top's sign-off, from the port
+# delays' reference register), then hold at FF in the shift and func modes
+# and at SS in the shift mode to 3 ps, and last a check of setup at SS, which
+# takes back any hold swap that left a path below its target. Every session
+# reads the full extraction of the second round's route and the source SDC
+# of its mode.
+TOP_FUNC_SDC = constraints/hoist_tae.func.sdc
+TOP_VT       = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_vt.tcl TOP_VT_LIST=5_2_route_eco3.swaps \
+               TOP_VT_SPEF=5_2_route_eco2.spef
+$(TOP_RESULTS)/5_2_route_eco2.spef: $(TOP_RESULTS)/5_2_route_eco2.odb
+	$(TOP_EXTRACT) RUN_LOG_NAME_STEM=5_2_route_extract_eco2 CORNERS=slow \
+	  TOP_EXTRACT_IN=5_2_route_eco2.odb TOP_REPAIR_SDC=5_1_grt.sdc
+
+$(TOP_RESULTS)/5_2_route_eco3_sss.odb: $(TOP_RESULTS)/5_2_route_eco2.spef $(TOP_DIR)/eco_vt.tcl \
+                                       $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
+	cp $(TOP_FUNC_SDC) $(TOP_RESULTS)/5_2_route_func.sdc
+	cp $(TOP_SHIFT_SDC) $(TOP_RESULTS)/5_2_route_shift.sdc
+	rm -f $(TOP_RESULTS)/5_2_route_eco3.swaps
+	$(TOP_VT) RUN_LOG_NAME_STEM=5_2_route_eco3_sss CORNERS=slow TOP_VT_KIND=setup TOP_VT_TARGET=20 \
+	  TOP_VT_IN=5_2_route_eco2.odb TOP_VT_SDC=5_2_route_func.sdc TOP_VT_OUT=5_2_route_eco3_sss.odb
+
+$(TOP_RESULTS)/5_2_route_eco3_hff_shift.odb: $(TOP_RESULTS)/5_2_route_eco3_sss.odb
+	$(TOP_VT) RUN_LOG_NAME_STEM=5_2_route_eco3_hff_shift CORNERS=fast TOP_VT_KIND=hold TOP_VT_TARGET=3 \
+	  TOP_VT_IN=5_2_route_eco3_sss.odb TOP_VT_SDC=5_2_route_shift.sdc TOP_VT_OUT=5_2_route_eco3_hff_shift.odb
+
+$(TOP_RESULTS)/5_2_route_eco3_hff_func.odb: $(TOP_RESULTS)/5_2_route_eco3_hff_shift.odb
+	$(TOP_VT) RUN_LOG_NAME_STEM=5_2_route_eco3_hff_func CORNERS=fast TOP_VT_KIND=hold TOP_VT_TARGET=3 \
+	  TOP_VT_IN=5_2_route_eco3_hff_shift.odb TOP_VT_SDC=5_2_route_func.sdc TOP_VT_OUT=5_2_route_eco3_hff_func.odb
+
+$(TOP_RESULTS)/5_2_route_eco3_hss_shift.odb: $(TOP_RESULTS)/5_2_route_eco3_hff_func.odb
+	$(TOP_VT) RUN_LOG_NAME_STEM=5_2_route_eco3_hss_shift CORNERS=slow TOP_VT_KIND=hold TOP_VT_TARGET=3 \
+	  TOP_VT_IN=5_2_route_eco3_hff_func.odb TOP_VT_SDC=5_2_route_shift.sdc TOP_VT_OUT=5_2_route_eco3_hss_shift.odb
+
+$(TOP_RESULTS)/5_2_route_eco3.odb: $(TOP_RESULTS)/5_2_route_eco3_hss_shift.odb
+	$(TOP_VT) RUN_LOG_NAME_STEM=5_2_route_eco3_sss_check CORNERS=slow TOP_VT_KIND=setup TOP_VT_TARGET=20 TOP_VT_FIX=0 \
+	  TOP_VT_IN=5_2_route_eco3_hss_shift.odb TOP_VT_SDC=5_2_route_func.sdc TOP_VT_OUT=5_2_route_eco3.odb
+
 # TOP_ROUTE_ECO: 0, the routed database as detailed routing left it; 1, the
-# first ECO round; 2, both rounds.
-TOP_ROUTE_ECO ?= 2
-TOP_ECO_LAST = $(word $(TOP_ROUTE_ECO),5_2_route_eco.odb 5_2_route_eco2.odb)
+# first ECO round; 2, the first two; 3, all three.
+TOP_ROUTE_ECO ?= 3
+TOP_ECO_LAST = $(word $(TOP_ROUTE_ECO),5_2_route_eco.odb 5_2_route_eco2.odb 5_2_route_eco3.odb)
 ifeq ($(TOP_ROUTE_ECO),0)
 TOP_ECO_LAST = 5_2_route_drt.odb
 endif

@@ -1,0 +1,309 @@
+# ==============================================================================
+# eco_vt.tcl : threshold-voltage swaps on the routed top, one corner a session
+# ==============================================================================
+
+# The third ECO round changes no wire. A standard cell of ASAP7 has the same
+# outline, pins and blockages in its R, L and SL flavours (they differ only
+# in the threshold implant layers of the cell's LEF), so a cell of the
+# routed top can take another flavour of itself without routing again: the
+# round swaps flavours on the few paths that miss their target and writes a
+# database whose wires are those of the routed top.
+#
+# A session loads one corner and one mode's SDC (the source SDC, as sign-off
+# reads it, again after the parasitics so that its port delays take their
+# reference register on them) and the full extraction of the routed top,
+# since no net changes. It then
+#   1. takes back any swap of the other kind, made by an earlier session of
+#      the round, through whose output this session's check now reads less
+#      than its target (a setup swap speeds a path up at every corner, and
+#      its hold is judged at the fast corner only);
+#   2. swaps, on each endpoint below the target, the path's cells one
+#      flavour slower (hold: SL to L to R) or faster (setup: R to L to SL),
+#      keeping a swap only if the endpoint's slack grows, until the
+#      endpoint meets its target or no cell is left to swap;
+#   (a check session, TOP_VT_FIX = 0, stops after step 1)
+#   3. writes the database and appends its swaps to the round's list.
+# Clock-network cells, sequential cells, macros and partitions are never
+# swapped, and a cell swapped one way is not swapped back the other way.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+if {[llength $::env(CORNERS)] != 1} {
+  utl::error FLW 1041 "swap with one corner loaded, not $::env(CORNERS)"
+}
+set kind    $::env(TOP_VT_KIND)
+set target  $::env(TOP_VT_TARGET)
+set limit   [expr {[info exists ::env(TOP_VT_ENDPOINTS)] ? $::env(TOP_VT_ENDPOINTS) : 50}]
+# TOP_VT_FIX = 0: a check session, which only takes back swaps (step 1)
+set fix     [expr {[info exists ::env(TOP_VT_FIX)] ? $::env(TOP_VT_FIX) : 1}]
+set session $::env(RUN_LOG_NAME_STEM)
+if {$kind ni {setup hold}} {
+  utl::error FLW 1042 "TOP_VT_KIND is setup or hold, not $kind"
+}
+set delay [dict get {setup max hold min} $kind]
+
+# The kit's clock gate (ICGx*) gives its clock-to-GCLK arcs the condition
+# "(ENA) + (!ENA * SE)", under which OpenSTA passes no clock edge once the
+# shift mode holds SE at 1: the registers behind every clock gate were
+# unclocked in the shift mode's sessions, so that scan_clk's mean arrival,
+# and with it the port delays' reference register, came out other than in
+# sign-off, which times those registers (run T09: the second round's shift
+# session read +10.1 ps of hold on an AXI input, sign-off -1.0 ps). The
+# session reads a run-time copy of each Liberty file with that condition
+# taken off the clock gates' arcs (in the build folder, never committed).
+proc timed_gate_copy {path} {
+  if {![regexp {_SEQ_} [file tail $path]]} { return $path }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set removed [regsub -all {\n[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+  if {$removed == 0} {
+    utl::error FLW 1050 "no clock-gate arc condition found in $path"
+  }
+  set copy $::env(OBJECTS_DIR)/eco_vt_[file tail $path]
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  utl::info FLW 1051 "$removed clock-gate arc conditions removed in the copy of [file tail $path]"
+  return $copy
+}
+
+source_env_var_if_exists PLATFORM_TCL
+set corner $::env(CORNERS)
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner [timed_gate_copy $lib]
+}
+read_db $::env(RESULTS_DIR)/$::env(TOP_VT_IN)
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/$::env(TOP_VT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/$::env(TOP_VT_SPEF)
+read_sdc $::env(RESULTS_DIR)/$::env(TOP_VT_SDC)
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Flavours
+# ------------------------------------------------------------------------------
+
+# Flavour suffixes from the slowest to the fastest
+set ::vt_order {R L SL}
+
+proc vt_split {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master - stem flavour]} {
+    return {}
+  }
+  return [list $stem $flavour]
+}
+
+# The master one flavour slower (hold) or faster (setup), or "" at the end
+proc vt_next {master kind} {
+  set split [vt_split $master]
+  if {$split eq ""} { return "" }
+  lassign $split stem flavour
+  set index [lsearch -exact $::vt_order $flavour]
+  incr index [expr {$kind eq "setup" ? 1 : -1}]
+  if {$index < 0 || $index >= [llength $::vt_order]} { return "" }
+  set name $stem[lindex $::vt_order $index]
+  if {[[ord::get_db] findMaster $name] eq "NULL" || [get_lib_cells -quiet $name] eq ""} {
+    return ""
+  }
+  return $name
+}
+
+# A cell that may be swapped: a combinational standard cell off the clock
+# network
+proc vt_swappable {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} { return 0 }
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} { return 0 }
+  # ASAP7's sequential cells: flops, latches, clock gates
+  if {[regexp {^(ICG|DFF|SDF|DHL|DLL|ASYNC|TIE)} [$master getName]]} { return 0 }
+  if {[vt_split [$master getName]] eq ""} { return 0 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+  }
+  return 1
+}
+
+proc vt_swap {inst_name master} {
+  replace_cell [get_cells $inst_name] [get_lib_cells $master]
+}
+
+# ------------------------------------------------------------------------------
+# Slacks
+# ------------------------------------------------------------------------------
+
+proc endpoint_slack {pin delay} {
+  set ends [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]
+  if {[llength $ends] == 0} { return 1e30 }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# Worst slack of any path through the cell's outputs
+proc cell_slack {inst_name delay} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects [get_cells $inst_name] -filter "direction == output"] {
+    set ends [find_timing_paths -through $pin -path_delay $delay -group_path_count 1]
+    if {[llength $ends] > 0} {
+      set worst [expr {min($worst, [get_property [lindex $ends 0] slack])}]
+    }
+  }
+  return $worst
+}
+
+# Cells on an endpoint's worst path, the slowest stage first (a cell's delay
+# from its input pin's arrival to its output pin's), so that the cells that
+# gain most are tried first
+proc path_cells {pin delay} {
+  set ends [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]
+  if {[llength $ends] == 0} { return {} }
+  set stages {}
+  set previous ""
+  foreach point [get_property [lindex $ends 0] points] {
+    set point_pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {![get_property $point_pin is_port] && $previous ne ""
+        && [get_property $point_pin direction] eq "output"} {
+      set name [get_full_name [get_cells -of_objects $point_pin]]
+      lappend stages [list $name [expr {$arrival - $previous}]]
+    }
+    set previous $arrival
+  }
+  set cells {}
+  foreach stage [lsort -real -decreasing -index 1 $stages] {
+    set name [lindex $stage 0]
+    if {$name ni $cells} { lappend cells $name }
+  }
+  return $cells
+}
+
+proc report_summary {title} {
+  puts "$title ($::env(TOP_VT_KIND), $::env(CORNERS), $::env(TOP_VT_SDC))"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+# ------------------------------------------------------------------------------
+# The round's list: session, kind, instance, master before, master after,
+# state (kept or taken back)
+# ------------------------------------------------------------------------------
+
+set list_file $::env(RESULTS_DIR)/$::env(TOP_VT_LIST)
+set swaps {}
+if {[file exists $list_file]} {
+  set file [open $list_file]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} continue
+    set fields [split $line "\t"]
+    if {[llength $fields] != 6} {
+      utl::error FLW 1043 "unparsed line in $list_file: $line"
+    }
+    lappend swaps $fields
+  }
+  close $file
+}
+
+report_summary "Before the swaps"
+
+# ------------------------------------------------------------------------------
+# 1. Earlier swaps of the other kind, checked here
+# ------------------------------------------------------------------------------
+
+set taken_back {}
+set swapped_other {}
+set swapped_same {}
+foreach swap $swaps {
+  lassign $swap from_session swap_kind inst before after state
+  if {$state ne "kept"} continue
+  if {$swap_kind eq $kind} {
+    lappend swapped_same $inst
+    continue
+  }
+  lappend swapped_other $inst
+  set slack [cell_slack $inst $delay]
+  if {$slack < $target} {
+    vt_swap $inst $before
+    lappend taken_back [list $session $swap_kind $inst $after $before "taken back"]
+    utl::warn FLW 1044 [format "%s swap on %s taken back: %s slack %.2f ps here, target %.2f ps" \
+      $swap_kind $inst $kind $slack $target]
+  } else {
+    utl::info FLW 1045 [format "%s swap on %s holds: %s slack %.2f ps" $swap_kind $inst $kind $slack]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# 2. Swaps on the endpoints below the target
+# ------------------------------------------------------------------------------
+
+set endpoints {}
+if {$fix} {
+  set ends [find_timing_paths -path_delay $delay -group_path_count $limit \
+    -endpoint_path_count 1 -slack_max $target]
+  foreach end $ends {
+    lappend endpoints [get_full_name [get_property $end endpoint]]
+  }
+}
+utl::info FLW 1046 "[llength $endpoints] endpoints below the $kind target of $target ps (at most $limit taken)"
+
+set made {}
+set unmet {}
+foreach endpoint $endpoints {
+  set pin [get_pins -quiet $endpoint]
+  if {$pin eq ""} { set pin [get_ports $endpoint] }
+  set slack [endpoint_slack $pin $delay]
+  set start $slack
+  set tried {}
+  while {$slack < $target} {
+    set progress 0
+    foreach inst [path_cells $pin $delay] {
+      if {$inst in $tried || $inst in $swapped_other || ![vt_swappable $inst]} continue
+      lappend tried $inst
+      set before [get_property [get_cells $inst] ref_name]
+      set after [vt_next $before $kind]
+      if {$after eq ""} continue
+      vt_swap $inst $after
+      set now [endpoint_slack $pin $delay]
+      if {$now > $slack} {
+        lappend made [list $session $kind $inst $before $after kept]
+        lappend swapped_same $inst
+        set slack $now
+        set progress 1
+        # A cell may go one step further on a later pass.
+        set tried [lsearch -all -inline -not -exact $tried $inst]
+        if {$slack >= $target} break
+      } else {
+        vt_swap $inst $before
+      }
+    }
+    if {!$progress} break
+  }
+  utl::info FLW 1047 [format "%s: %s slack %.2f ps to %.2f ps" $endpoint $kind $start $slack]
+  if {$slack < $target} {
+    lappend unmet [format "%s %.2f" $endpoint $slack]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# 3. Database and list
+# ------------------------------------------------------------------------------
+
+set file [open $list_file a]
+if {[llength $swaps] == 0} {
+  puts $file "# Generated by flow/hoist_tae/eco_vt.tcl: session kind instance before after state"
+}
+foreach swap [concat $taken_back $made] {
+  puts $file [join $swap "\t"]
+}
+close $file
+
+utl::info FLW 1048 "[llength $made] swaps made, [llength $taken_back] taken back, [llength $unmet] endpoints still below the target"
+foreach line $unmet {
+  utl::warn FLW 1049 "below the $kind target after the swaps: $line"
+}
+report_summary "After the swaps"
+orfs_write_db $::env(RESULTS_DIR)/$::env(TOP_VT_OUT)

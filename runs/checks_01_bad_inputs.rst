@@ -103,6 +103,7 @@ Partition map with one row removed (ir-maps)      ERROR ir-maps: ... lacks 1 ins
 Activity file with an unparsed line               ERROR ...: unparsed line (make toggle-rates)
 A synchronizer named as axi_clk's source          func_slow_core_clk_skew_ps 446.17 100 FAIL
 SPEF cut off inside a net (spef_drop_nets.py)      spef_drop_nets: *D_NET _00385_ has no *END
+Liberty without the clock gates' arc condition    ERROR FLW-1050: no clock-gate arc condition found
 ================================================  ====================================================
 
 The last row ran on the databases of run T06 (make flat-timing
@@ -117,3 +118,9 @@ The ECO's copy of the extraction (spef_drop_nets.py) was run on the first
 3,000,000 bytes of the routed top's extraction of run T06, and stopped with
 the error above and exit status 1; on the whole file with three listed nets
 it dropped the two that the file holds and counted the third as absent.
+
+The third ECO round's Liberty copy (the procedure timed_gate_copy of
+eco_vt.tcl, run alone in openroad) stopped with FLW-1050 on a sequential
+Liberty file of one clock gate whose arc has no condition; on the kit's
+SEQ_LVT_FF file it removed the condition from 10 clock-to-GCLK timing arcs
+and from nothing else (diff of the copy against the file).

@@ -50,13 +50,15 @@ set delay [dict get {setup max hold min} $kind]
 # sign-off, which times those registers (run T09: the second round's shift
 # session read +10.1 ps of hold on an AXI input, sign-off -1.0 ps). The
 # session reads a run-time copy of each Liberty file with that condition
-# taken off the clock gates' arcs (in the build folder, never committed).
+# taken off the clock gates' clock-to-GCLK timing arcs (not off their power
+# or pulse-width groups), in the build folder, never committed.
 proc timed_gate_copy {path} {
   if {![regexp {_SEQ_} [file tail $path]]} { return $path }
   set file [open $path]
   set text [read $file]
   close $file
-  set removed [regsub -all {\n[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+  set removed [regsub -all {(timing_type : combinational_(?:rise|fall);)\n[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";} \
+    $text {\1} text]
   if {$removed == 0} {
     utl::error FLW 1050 "no clock-gate arc condition found in $path"
   }

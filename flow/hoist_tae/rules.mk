@@ -266,3 +266,17 @@ top-image:
 .PHONY: top-clean
 top-clean:
 	rm -rf $(TOP_WORK)/*/asap7/hoist_tae/$(TOP_VARIANT)
+
+# Stage delays of axi_clk's source path at SS and FF on the third ECO
+# round's database (its wires are the second round's, whose extraction it
+# reads), beside the trunk's: logs/.../divider_slow.log and divider_fast.log
+TOP_DIVIDER_PINS = core_clk_divider_pad_1/A core_clk_divider_pad_1/Y u_divider/u_divide_reg/CLK \
+                   u_divider/u_divide_reg/QN u_divider/u_clock_mux/Y clkbuf_0_net924/Y \
+                   axi_clk_registers_root/Y core_clk_trunk_1/A core_clk_trunk_1/Y core_clk_trunk_2/Y \
+                   core_clk_west_1/Y core_clk_west_2/Y core_clk_column_1/Y
+.PHONY: top-divider
+top-divider:
+	$(foreach corner,slow fast,\
+	  $(TOP_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(TOP_DIR)/divider_report.tcl RUN_LOG_NAME_STEM=divider_$(corner) \
+	    CORNERS=$(corner) TOP_PROBE_IN=5_2_route_eco3.odb TOP_PROBE_SDC=5_2_route_func.sdc \
+	    TOP_PROBE_SPEF=5_2_route_eco2.spef "TOP_PROBE_PINS=$(TOP_DIVIDER_PINS)" &&) true

@@ -13,12 +13,14 @@ half of the receiver. The block holds eight hardened partitions
 them. Ports and registers are defined in the interface specification, and
 the processing, clocks and floorplan in the design specification.
 
-The block is not signed off. The partition passes its whole sign-off (run
-P17). The routed top (run T09, the routed top of run T06 after two ECO
-rounds) misses hold by 1.0 ps on one AXI input in the shift mode at FF, and
-each miss that concerns the chip is stated in the section it belongs to.
-Every measured figure names the run that made it, and the top's figures are
-those of runs T08 and T09, the latest routed tops, as each row names. The records of the runs are kept with the project.
+Both levels pass their whole sign-off: the partition in run P17, the
+routed top in run T10 (the routed top of run T06 after three ECO rounds).
+The block is not released: no single make signoff from a clean checkout has
+produced these figures, and one budget of the project's flat timing is
+missed (axi_clk's mean arrival at FF, section 2.2). Each miss that concerns
+the chip is stated in the section it belongs to. Every measured figure
+names the run that made it, and the top's figures are those of run T10,
+except where a row names an earlier run. The records of the runs are kept with the project.
 
 1. Outline
 ==========
@@ -31,7 +33,7 @@ Item                               Value                   Run
 Die                                548.32 x 311.58 um      T02
 Die area                           170,844 um2             T05
 Partitions                         8, 128.52 um square     T02
-Channels between partitions        10.01 um                T08
+Channels between partitions        10.01 um                T10
 Signal layers                      M1 to M7                T05
 Power-only layers                  M8, M9                  T05
 Cells of both levels               301,098                 T05
@@ -71,17 +73,17 @@ their parasitics (make flat-timing), and the mean arrival from sign-off.
 =============================================  ========  ===================  ===============
 Figure                                         Limit     Measured             Run
 =============================================  ========  ===================  ===============
-core_clk insertion, latest register            600 ps    565.2 ps             T09, flat
-axi_clk insertion, latest register             715 ps    539.9 ps             T09, flat
-core_clk skew                                  100 ps    80.8 ps              T09, flat
-axi_clk skew                                   100 ps    36.6 ps              T09, flat
-axi_clk mean after core_clk's, SS / FF         15 ps     2.8 / -33.1 ps       T09, flat
+core_clk insertion, latest register            600 ps    565.2 ps             T10, flat
+axi_clk insertion, latest register             715 ps    539.9 ps             T10, flat
+core_clk skew                                  100 ps    80.8 ps              T10, flat
+axi_clk skew                                   100 ps    36.6 ps              T10, flat
+axi_clk mean after core_clk's, SS / FF         15 ps     2.8 / -33.1 ps       T10, flat
 Partition clock pins                           --        279.3 to 284.7 ps    T06, tree stage
 Partitions' flops                              --        531.1 to 536.5 ps    T06, tree stage
 Partition, own pin to its registers (mean)     --        251.8 ps             P17, views
 Partition, own pin to its latest sink          --        274.4 ps             P17, views
-Port registers from the mean                   50 ps     within               T08, sign-off
-Clock slew at the typical corner (TT)          60 ps     within               T08, sign-off
+Port registers from the mean                   50 ps     41.9 ps              T10, sign-off
+Clock slew at the typical corner (TT)          60 ps     44.3 ps              T10, sign-off
 =============================================  ========  ===================  ===============
 
 The port budgets of section 3 count from the mean arrival of the clock at
@@ -90,7 +92,7 @@ aligned with the FFT and the equalizer, the chip's tree must therefore
 deliver core_clk to the block's pin earlier than to the neighbours'
 registers, by the block's mean insertion, about 533 ps late at SS in run
 T06 (the partitions' flops). The design limit of 600 ps on the latest sink
-is the figure to plan the tree with, and run T09's latest sink lies at
+is the figure to plan the tree with, and run T10's latest sink lies at
 565.2 ps (flat timing).
 
 The top's registers hang on branch trees fed from the trunk's column points,
@@ -98,9 +100,13 @@ each balanced to the partitions' flops at its column, so the port registers
 lie within sign-off's 50 ps of the mean. The divider register is the source
 of axi_clk and is left out of core_clk's figures. Its tap on the core_clk
 pin's net puts the mean of axi_clk's registers 2.8 ps after core_clk's at
-SS but 33.1 ps before them at FF (run T09), 18.1 ps over the block's own
+SS but 33.1 ps before them at FF (run T10), 18.1 ps over the block's own
 budget at the fast corner, which costs hold margin on paths from the AXI
-registers into the core (taken up by hold buffers in run T09). Because the AXI master runs on
+registers into the core (taken up by hold buffers in run T09; sign-off's
+hold on those paths is met at every corner in run T10). The divider
+register and the clock mux shrink to 0.47 of their slow-corner delay at FF,
+and the wire-loaded trunk to about 0.65, which accounts for the difference
+between the corners. Because the AXI master runs on
 axi_clk_out, which leaves the block from the AXI registers' tree, axi_clk's
 insertion is not part of the AXI budgets. axi_clk_out is itself timed as
 data against core_clk (section 3), which bounds how late it leaves the
@@ -212,7 +218,7 @@ Bumps                              66 (11 x 6), 33 VDD, 33 VSS     T02
 Bump pitch and pad                 50 um, 16 um square on M9       T02
 M7 strap pitch                     5.4 um                          T04
 Supply, typical                    0.70 V                          T04
-Power, virus workload (TT)         324.3 mW                        T08
+Power, virus workload (TT)         324.3 mW                        T10
 Power of one partition             39.78 mW                        P17
 =================================  ==============================  ==========
 
@@ -230,9 +236,9 @@ the chip's. The measured drops are shown in the following table.
 Figure                                          Limit     Measured                    Run
 ==============================================  ========  ==========================  ===============
 Partition, virus power                          0.4%      0.321% (2.25 mV)            P17
-Top, virus power                                2.0%      1.62%                       T08, sign-off
-Both levels, 1.25 times virus power, VDD        3%        1.76% at u_part0            T08, ir-total
-Both levels, 1.25 times virus power, VSS        3%        1.86% at u_part7            T08, ir-total
+Top, virus power                                2.0%      1.62%                       T10, sign-off
+Both levels, 1.25 times virus power, VDD        3%        1.76% at u_part0            T10, ir-total
+Both levels, 1.25 times virus power, VSS        3%        1.86% at u_part7            T10, ir-total
 ==============================================  ========  ==========================  ===============
 
 In the totals of both levels the top's share is its worst drop over each

@@ -331,8 +331,15 @@ T06 put axi_clk's registers 19.5 ps after core_clk's, 27 ps later than that
 estimate, so the ECO after routing moves the divider's pad from the first
 trunk buffer's output to the core_clk pin's net. In run T08 that put
 axi_clk's registers 5.5 ps after core_clk's at SS, but 37.1 ps before them
-at FF, which misses the budget at the fast corner (flat timing; the cause of
-the difference between the corners was not traced). The
+at FF, which misses the budget at the fast corner (flat timing; 33.1 ps
+before them in runs T09 and T10). The stage delays of the source path (make
+top-divider, run T10) give the cause: the divider register (DFFASRHQNx1)
+and the clock mux (AO22x1), both x1 cells of the R flavour, take 168.1 ps
+at SS and 78.2 ps at FF, 0.47 of it, while the trunk's stages, which drive
+long wires whose delay does not change with the corner, keep about 0.65 of
+their SS delay at FF. Delay added on the divider's side shrinks like the
+cells and moves both corners together, so the budget is met at SS and
+missed at FF. The
 AXI registers' root and each AXI clock gate are padded to the latest of
 them, and axi_clk_out is taken from a leaf of the AXI registers' tree.
 
@@ -345,7 +352,9 @@ missed by up to 78.7 ps and axi_clk_out's output hold by 30 ps (run T06); with
 them, by 10.1 ps and 7.6 ps at FF (run T08). A second ECO round adds two more
 (five in all) and repairs hold in the shift mode too; in run T09 both of those
 misses are gone, and one AXI input misses hold at FF in the shift mode by
-1.0 ps.
+1.0 ps. A third round (run T10) swaps that input's buffer to a slower
+threshold flavour, which has the same outline and pins, without routing,
+and meets it by 3.6 ps.
 
 The insertion delay is judged as the late (derated) arrival at the slow
 corner of the latest sink, SRAM clock pins included, from the block pin. It

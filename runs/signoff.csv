@@ -1,19 +1,19 @@
 name,figure,value
 hoist_tae,bench_candidate_cycles,6378
 hoist_tae,bench_refine_cycles,15
-hoist_tae,cell_area_um2,5423.75
+hoist_tae,cell_area_um2,5487.46
 hoist_tae,core_area_um2,167215
 hoist_tae,die_area_um2,170844
 hoist_tae,excepted_endpoints,20
 hoist_tae,exceptions,8
-hoist_tae,hold_slack_ns,-0.010051
+hoist_tae,hold_slack_ns,0.003195
 hoist_tae,max_delays_ns,1
 hoist_tae,period_ns,1
-hoist_tae,power_mw,324.336
-hoist_tae,setup_slack_ns,0.004727
+hoist_tae,power_mw,324.344
+hoist_tae,setup_slack_ns,0.024105
 hoist_tae,synth_cells,22645
 hoist_tae,timed_endpoints,35221
-hoist_tae,wire_length_um,741353
+hoist_tae,wire_length_um,738851
 tae_partition,bench_candidate_cycles,6378
 tae_partition,bench_refine_cycles,15
 tae_partition,cell_area_um2,5681.39

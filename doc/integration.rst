@@ -330,7 +330,9 @@ The views of both levels are written by ``make handoff`` from each level's
 routed database into ``build/handoff/tae_partition/`` and
 ``build/handoff/hoist_tae/``. They are not kept in the repository. The
 partition is written first, because the top's Liberty embeds the partition's
-Liberty. The views of each level are listed in the following table.
+Liberty. The last ``make handoff`` ran on runs P17 and T10 at commit
+53eff47 and wrote the 13 files of each level in 10 minutes. The views of
+each level are listed in the following table.
 
 =================================  ===================================================
 File                               Contents

@@ -170,6 +170,25 @@ unknown control output; SLVT is 0.38% of 396,558 logic cells; every channel
 is 10.008 um; and make ir-total gave at most 1.756% on VDD and 1.863% on VSS
 (u_part7) at 1.25 times the virus power, against 3%.
 
+make handoff on this run and run P17 (commit 53eff47) wrote the 13 views
+of each level in 9 minutes 49 seconds; the manifests count 622 drivers
+without parasitics at the top and 335 in the partition, all without loads.
+
+Hot spots
+---------
+
+make ir-total puts each partition's worst strap connection at 1.25 times
+the virus power at the die's corners, the points farthest from the bump
+pads, whose outermost source points stand 16 um inside the west and east
+edges and 24 um inside the south and north edges: VDD at
+u_part0 (3.9, 307.1), 1.756%, and at u_part3 (543.9, 307.1), 1.605%; VSS
+at u_part7 (543.1, 4.9), 1.863%, and at u_part4 (3.2, 4.9), 1.694%. The
+other partitions' worst points lie between 1.27% and 1.41%. Inside the
+partition the worst drop is on the profile SRAM (run P17), not on the
+lanes beside the pilot-grid SRAMs. No strap was added in this run: every
+drop is within 3%, and a change of either grid needs the levels routed
+again.
+
 Open
 ----
 
@@ -180,3 +199,4 @@ Open
 - The first two ECO rounds' shift-mode sessions still read the kit's Liberty
   files, under which the registers behind clock gates are unclocked in the
   shift mode.
+- The hot spots at the die's corners were located, not cleared.

@@ -155,9 +155,19 @@ partitions' flops, which flat timing adds, move the figure from the top's
 delay does not change with the corner, shrink less. Delay added on the
 divider's side (pad buffers) shrinks like the cells and so moves both
 corners together; faster flavours of the register and the mux take more off
-SS than off FF, which widens the difference. No change was made: the AXI
-paths are timed at every corner by sign-off and pass, and the budget stays
-missed at FF.
+SS than off FF, which widens the difference. In numbers: taking delay D
+(at SS) out of the divider register and the mux, which keep 0.45 to 0.49 of
+it at FF, and putting the same D back on the trunk's side of the tap, which
+keeps about 0.65, moves axi_clk's registers about 0.18 D later at FF with SS
+unchanged; the 18 ps needed at FF would take D = 100 ps out of the 168 ps
+that the two cells take. A tap that meets the budget at both corners
+therefore needs another way of making axi_clk (a clock enable on core_clk
+in place of the divided clock, an RTL change), not a tap or a cell choice.
+No change was made: the AXI paths are timed at every corner by sign-off and
+pass, and the budget stays missed at FF, after the tap at the first trunk
+buffer (run T06: 19.5 ps late at SS), the tap at the pin (run T08: 37.1 ps
+early at FF) and the second round's hold repair (runs T09 and T10: 33.1 ps
+early at FF).
 
 Own checks
 ----------

@@ -10,13 +10,14 @@ source /opt/signoff/sdc.tcl
 
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 
-# The divided clock is defined on the mux after the divider register, because
-# a generated clock on the register's own output stops the tree builder.
-create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 \
-  [get_pins u_divider/u_clock_mux/Y]
+# The divided clock is core_clk passed by the divider's clock gate on every
+# second rising edge: it rises with core_clk's first edge, falls with its
+# second and rises again with its fifth (2 ns period, high for 0.5 ns).
+create_generated_clock -name axi_clk -source [get_ports core_clk] -edges {1 2 5} \
+  [get_pins u_divider/u_divide_gate/GCLK]
 
 # Forwarded clock at the north pins, the reference of the AXI port timing
-create_generated_clock -name axi_clk_out -source [get_pins u_divider/u_clock_mux/Y] \
+create_generated_clock -name axi_clk_out -source [get_pins u_divider/u_divide_gate/GCLK] \
   -master_clock axi_clk -divide_by 1 [get_ports axi_clk_out]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -120,8 +121,8 @@ set_input_delay  -clock axi_clk_out -min 0    $axi_in
 set_output_delay -clock axi_clk_out -max 1000 $axi_out
 set_output_delay -clock axi_clk_out -min 0    $axi_out
 
-# The forwarded clock is launched by the divider register, so its pin is timed
-# as data against core_clk, which bounds the clock's insertion delay.
+# The forwarded clock comes through the divider's clock gate, so its pin is
+# timed as data against core_clk, which bounds the clock's insertion delay.
 set_output_delay {*}$outside -max 500 [get_ports axi_clk_out]
 set_output_delay {*}$outside -min 0   [get_ports axi_clk_out]
 

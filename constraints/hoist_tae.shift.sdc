@@ -17,7 +17,8 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Test mode runs the AXI domain on core_clk itself through the clock mux
+# Test mode holds the divider's clock gate open, so the AXI domain runs on
+# core_clk itself
 set_case_analysis 1 [get_ports test_mode]
 # and scan_en selects the chains and opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]

@@ -59,9 +59,11 @@ from the same root. The FFT launches the pilots that the west port takes,
 and the equalizer captures the estimates of the east port, so both ports
 are synchronous to the neighbours' registers and carry no synchronizer.
 
-axi_clk is core_clk divided by 2 inside the block, and it is forwarded on
-axi_clk_out from a leaf of the AXI registers' tree. The AXI master must run
-on axi_clk_out, and the AXI port is timed against that pin. Neither reset
+axi_clk is core_clk divided by 2 inside the block by a clock gate that
+passes every second edge, so it is high for 0.5 ns of every 2 ns. It is
+forwarded on axi_clk_out from a leaf of the AXI registers' tree. The AXI
+master must run on the rising edge of axi_clk_out, and the AXI port is timed
+against that edge. Neither reset
 alone stops axi_clk_out (section 4). In test mode the AXI domain runs on
 core_clk itself.
 
@@ -100,22 +102,13 @@ is the figure to plan the tree with, and run T10's latest sink lies at
 
 The top's registers hang on branch trees fed from the trunk's column points,
 each balanced to the partitions' flops at its column, so the port registers
-lie within sign-off's 50 ps of the mean. The divider register is the source
-of axi_clk and is left out of core_clk's figures. Its tap on the core_clk
-pin's net puts the mean of axi_clk's registers 2.8 ps after core_clk's at
-SS but 33.1 ps before them at FF (run T10), 18.1 ps over the block's own
-budget at the fast corner, which costs hold margin on paths from the AXI
-registers into the core (taken up by hold buffers in run T09; sign-off's
-hold on those paths is met at every corner in run T10). The divider
-register and the clock mux shrink to 0.47 of their slow-corner delay at FF,
-and the wire-loaded trunk to about 0.65, which accounts for the difference
-between the corners. Because the AXI master runs on
-axi_clk_out, which leaves the block from the AXI registers' tree, axi_clk's
-insertion is not part of the AXI budgets. axi_clk_out is itself timed as
-data against core_clk (section 3), which bounds how late it leaves the
-block. In the shift mode its output hold missed by 7.6 ps at FF with three
-pad buffers on the clock mux's test input (run T08), and is met with five
-(run T09).
+lie within sign-off's 50 ps of the mean. The divider's clock gate is the
+source of axi_clk, tapped on the trunk so that the mean arrival of axi_clk's
+registers lies within 15 ps of core_clk's at SS and FF. Because the AXI
+master runs on axi_clk_out, which leaves the block from the AXI registers'
+tree, axi_clk's insertion is not part of the AXI budgets. axi_clk_out is
+itself timed as data against core_clk (section 3), which bounds how late it
+leaves the block.
 
 3. Ports
 ========
@@ -265,10 +258,11 @@ func    0          0        1.0 GHz                       As needed
 shift   1          1        100 MHz (scan clock)          Held released
 ======  =========  =======  ============================  ================
 
-In test mode a clock mux gives the AXI domain core_clk, so every register
-shifts on the scan clock, and scan_en opens every clock gate. The reset
-synchronizers are in no chain. Every scan flop has an inverting output only,
-so each stage of a chain inverts the shifted data.
+In test mode the divider's clock gate is held open and gives the AXI domain
+core_clk, so every register shifts on the scan clock, and scan_en opens
+every clock gate. The reset synchronizers are in no chain. Every scan flop
+has an inverting output only, so each stage of a chain inverts the shifted
+data.
 
 The 40 chains are listed in the following table. Chain k of the block is
 shifted in on scan_in[k] and out on scan_out[k].

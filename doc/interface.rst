@@ -28,12 +28,15 @@ axi_clk_out      out    core_clk divided by 2, forwarded to the AXI master
 1.1 Clock relation
 ------------------
 
-axi_clk is core_clk divided by 2 inside the block. Its rising edge coincides
-with a rising edge of core_clk. axi_clk_out is axi_clk at the north pins, and
-every AXI input is sampled, and every AXI output launched, on its rising edge.
-The divider is cleared only while both resets are asserted, so neither reset
-alone stops axi_clk_out. In test mode (test_mode = 1) the AXI domain runs on
-core_clk itself.
+axi_clk is core_clk divided by 2 inside the block: a clock gate passes every
+second rising edge of core_clk. Each rising edge of axi_clk is a rising edge
+of core_clk, and axi_clk falls with the next falling edge of core_clk, so it
+is high for 0.5 ns of every 2 ns (25% duty). axi_clk_out is axi_clk at the
+north pins, and every AXI input is sampled, and every AXI output launched, on
+its rising edge; its falling edge times nothing. The divider is set only
+while both resets are asserted, which stops axi_clk_out low, so neither reset
+alone stops it. In test mode (test_mode = 1) the AXI domain runs on core_clk
+itself.
 
 1.2 Reset behaviour
 -------------------

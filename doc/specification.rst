@@ -297,7 +297,7 @@ The clocks are listed in the following table.
 Clock         Period     Source
 ============  =========  ===================================================
 core_clk      1.000 ns   Port core_clk
-axi_clk       2.000 ns   core_clk divided by 2, on the gate after the divider
+axi_clk       2.000 ns   core_clk divided by 2, on the divider's clock gate
 axi_clk_out   2.000 ns   axi_clk forwarded on port axi_clk_out
 scan_clk      10.000 ns  Port core_clk in the shift mode
 ============  =========  ===================================================
@@ -322,39 +322,34 @@ partition pins plus the partition's own mean late insertion from its pin.
 The top's scan chains follow the branches, so that a chain passes from one
 branch to another only where a group of registers ends.
 
-The divider register's clock pin is the source of axi_clk and not a sink of
-core_clk. It is tapped on the trunk early enough that, with the divider's
-clock-to-output, the clock mux and the AXI tree, the mean arrival of
-axi_clk's registers lies within 15 ps of core_clk's. The tree hook chooses
-the tap and a pad buffer on the placement estimate. The routed tree of run
-T06 put axi_clk's registers 19.5 ps after core_clk's, 27 ps later than that
-estimate, so the ECO after routing moves the divider's pad from the first
-trunk buffer's output to the core_clk pin's net. In run T08 that put
-axi_clk's registers 5.5 ps after core_clk's at SS, but 37.1 ps before them
-at FF, which misses the budget at the fast corner (flat timing; 33.1 ps
-before them in runs T09 and T10). The stage delays of the source path (make
-top-divider, run T10) give the cause: the divider register (DFFASRHQNx1)
-and the clock mux (AO22x1), both x1 cells of the R flavour, take 168.1 ps
-at SS and 78.2 ps at FF, 0.47 of it, while the trunk's stages, which drive
-long wires whose delay does not change with the corner, keep about 0.65 of
-their SS delay at FF. Delay added on the divider's side shrinks like the
-cells and moves both corners together, so the budget is met at SS and
-missed at FF. The
-AXI registers' root and each AXI clock gate are padded to the latest of
-them, and axi_clk_out is taken from a leaf of the AXI registers' tree.
+axi_clk is core_clk passed by the divider's clock gate (ICGx4, LVT) on every
+second rising edge. The gate's enable comes from the divide-by-2 register,
+which toggles on every core_clk edge and is one of the top's core_clk
+registers on its branch. The gate's clock pin is the source of axi_clk. The
+budget is that the mean arrival of axi_clk's registers, with the gate and
+the AXI tree, lies within 15 ps of core_clk's at SS and at FF. The tree hook
+chooses the latest trunk net that is early enough and then BUFx2 pad
+buffers beside the gate, on the placement estimate at the slow corner. On
+the routed top, two sessions of one corner each measure the offset as flat
+timing takes it, and the first ECO round lengthens or shortens the pad
+chain to bring the larger of the two offsets nearest zero. The AXI registers' root and each AXI clock gate
+are padded to the latest of them, and axi_clk_out is taken from a leaf of
+the AXI registers' tree.
 
-In the shift mode the clock mux passes core_clk to the AXI tree without the
-divider register, whose clock-to-output (with the mux's other input) is
-about 84 ps at the slow corner. The ECO puts three BUFx4 pad buffers on the
-mux's test input, so that the AXI registers are clocked at about the same
-time in both modes. Without them the shift mode's hold on AXI-to-core paths
-missed by up to 78.7 ps and axi_clk_out's output hold by 30 ps (run T06); with
-them, by 10.1 ps and 7.6 ps at FF (run T08). A second ECO round adds two more
-(five in all) and repairs hold in the shift mode too; in run T09 both of those
-misses are gone, and one AXI input misses hold at FF in the shift mode by
-1.0 ps. A third round (run T10) swaps that input's buffer to a slower
-threshold flavour, which has the same outline and pins, without routing,
-and meets it by 3.6 ps.
+Up to run T10 (release 1.0), axi_clk was taken from the divide-by-2
+register's output through a clock mux (AO22x1) that gave the AXI domain
+core_clk in test mode. Those two x1 cells of the R flavour took 168.1 ps at
+SS and 78.2 ps at FF (0.47 of it, make top-divider), while the trunk's
+stages, which drive long wires whose delay does not change with the corner,
+keep about 0.65 of their SS delay at FF. With the two domains balanced at
+SS, axi_clk's registers came 33.1 ps before core_clk's at FF (flat timing,
+runs T09, T10 and B02), against the budget of 15 ps. The gate takes the
+place of both cells with one LVT cell, and the tap moves down the trunk by
+the difference, whose delay keeps more of itself at FF. In the shift mode the old mux passed core_clk around the
+register, so the AXI registers were clocked about 84 ps earlier than in the
+functional mode and the ECO put five pad buffers on the mux's test input;
+the gate passes core_clk through the same cell in both modes, and those pad
+buffers are gone.
 
 The insertion delay is judged as the late (derated) arrival at the slow
 corner of the latest sink, SRAM clock pins included, from the block pin. It
@@ -377,10 +372,13 @@ Top branches about their target            +-25 ps      -21.4 to +20.0 ps   --
 Skew over every sink of the domain         100 ps       --                  90.0 ps
 =========================================  ===========  ==================  ===========
 
-axi_clk is made in the top by a divide-by-2 register behind a wrapper. The
-divider is cleared only while both resets are asserted, so neither reset alone
-stops axi_clk or axi_clk_out. In test mode a clock mux in the wrapper gives
-the axi_clk domain core_clk, so every register shifts on scan_clk. Because
+axi_clk is made in the top by a divide-by-2 register and a clock gate behind
+a wrapper. It is high for the first half of every second core_clk cycle (25%
+duty); only its rising edges time anything. The divider is set only while
+both resets are asserted, which closes the gate, so neither reset alone
+stops axi_clk or axi_clk_out. In test mode the gate's test enable holds it
+open and gives the axi_clk domain core_clk, so every register shifts on
+scan_clk. Because
 both domains come from one root and are phase-aligned, paths between them are
 timed as ordinary paths. A one-cycle event of the core is held until the AXI
 domain has sampled it.
@@ -403,8 +401,9 @@ same depth for all eight.
 
 In the functional mode (func) test_mode and scan_en are 0. In the shift mode
 test_mode and scan_en are 1 and scan_clk runs at 100 MHz. Clock gates are
-ASAP7 ICG cells behind a wrapper, with their test enable on scan_en. Each
-partition has 4 scan chains and the top has 8.
+ASAP7 ICG cells behind a wrapper, with their test enable on scan_en, except
+the divider's gate, whose test enable is test_mode. Each partition has 4
+scan chains and the top has 8.
 
 5. Floorplan
 ============

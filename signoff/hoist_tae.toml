@@ -86,16 +86,16 @@ reason = "every write answers OKAY, and a read answers OKAY or SLVERR, whose low
 # Resets and scan
 # ------------------------------------------------------------------------------
 
-# The divider is cleared straight from the pins, only while both resets are
-# asserted. Its clear is released with core_rst_n while the AXI domain is
-# still held by axi_rst_n, or with axi_rst_n, whose synchronizer then holds
-# the AXI domain in reset for 16 cycles.
+# The divider is set straight from the pins, only while both resets are
+# asserted, which closes its clock gate. Its set is released with core_rst_n
+# while the AXI domain is still held by axi_rst_n, or with axi_rst_n, whose
+# synchronizer then holds the AXI domain in reset for 16 cycles.
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "axi_rst_n"]
 to     = ["u_divider.u_divide_reg"]
 modes  = ["func"]
-reason = "divider cleared only while both resets are asserted; the AXI domain stays in reset for 16 cycles after either release"
+reason = "divider set only while both resets are asserted; the AXI domain stays in reset for 16 cycles after either release"
 
 [[crossing]]
 scheme = "reset"

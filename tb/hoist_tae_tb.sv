@@ -220,6 +220,31 @@ module hoist_tae_tb;
     s_axi_rready  <= next_rready;
   end
 
+  // axi_clk_out's waveform (interface specification, section 1.1): it rises on
+  // every second core_clk edge and falls half a core_clk period after it
+  // rises. Only a time with both resets asserted, which stops it, restarts
+  // the count.
+  int      axi_rise_cycle = -1;
+  realtime axi_rise_time  = 0.0;
+  bit      axi_rise_seen  = 1'b0;
+  always @(negedge core_rst_n or negedge axi_rst_n)
+    if (!core_rst_n && !axi_rst_n)
+      axi_rise_cycle = -1;
+  always @(posedge axi_clk_out)
+    if (axi_clk_out === 1'b1 && $realtime > 0) begin
+      if (axi_rise_cycle >= 0 && core_cycle - axi_rise_cycle != 2)
+        fail($sformatf("axi_clk_out rose %0d core_clk cycles after its last rise, not 2",
+                       core_cycle - axi_rise_cycle));
+      axi_rise_cycle = core_cycle;
+      axi_rise_time  = $realtime;
+      axi_rise_seen  = 1'b1;
+    end
+  always @(negedge axi_clk_out)
+    if (axi_clk_out === 1'b0 && axi_rise_seen &&
+        ($realtime - axi_rise_time > 0.51 * period_ns || $realtime - axi_rise_time < 0.49 * period_ns))
+      fail($sformatf("axi_clk_out was high for %0.3f ns, not half a core_clk period",
+                     $realtime - axi_rise_time));
+
   // ==========================================================================
   // Verdict
   // ==========================================================================
@@ -911,6 +936,7 @@ module hoist_tae_tb;
   endfunction
 
   task automatic power_on_reset();
+    int axi_edges;
     repeat (2) @(posedge core_clk);
     #(0.25 * period_ns);
     core_rst_cut = 1'b1;
@@ -920,11 +946,18 @@ module hoist_tae_tb;
     #(0.1 * period_ns);
     check_core_outputs_low("power-on reset");
     check_axi_outputs_low("power-on reset");
+    axi_edges = axi_edge;
     repeat (16) begin
       @(posedge core_clk);
       check_core_outputs_low("power-on reset");
       check_axi_outputs_low("power-on reset");
     end
+
+    // Both resets asserted stop axi_clk_out low
+    #(0.25 * period_ns);
+    if (axi_edge != axi_edges || axi_clk_out !== 1'b0)
+      fail($sformatf("axi_clk_out rose %0d times and stands at %b with both resets asserted",
+                     axi_edge - axi_edges, axi_clk_out));
     core_rst_cut = 1'b0;
     axi_rst_cut = 1'b0;
     next_core_rst_n = 1'b1;

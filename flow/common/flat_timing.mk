@@ -51,10 +51,11 @@ FLAT_AXI_INSERTION_PS  ?= 715
 FLAT_SKEW_PS           ?= 100
 FLAT_MEAN_OFFSET_PS    ?= 15
 
-# The divider register's clock pin is the source of axi_clk, not a sink of
-# core_clk, so it is left out of core_clk's figures. Its delay counts in
-# axi_clk's insertion.
-FLAT_CLOCK_SOURCES ?= u_divider/u_divide_reg
+# Register clock pins that are the source of a clock and no sink, left out of
+# the figures. axi_clk's source is the divider's clock gate, which is no
+# register, and the divide-by-2 register that makes the gate's enable is one
+# of core_clk's registers, so none is left out.
+FLAT_CLOCK_SOURCES ?= none
 
 FLAT_PATH_COUNT ?= 5
 FLAT_TIMEOUT    ?= 900

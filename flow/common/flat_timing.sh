@@ -77,6 +77,20 @@ for corner in slow fast; do
 done
 
 # ------------------------------------------------------------------------------
+# Libraries of each corner
+# ------------------------------------------------------------------------------
+
+# Run-time copies of the kit's sequential files whose clock gates' arcs carry
+# no condition, so that the shift mode's registers behind clock gates, the
+# AXI registers behind the divider's gate among them, are clocked, as sign-off
+# times them (gate_arc_copy.py gives the reason).
+declare -A corner_libs
+corner_libs[slow]=$(python3 "$root/flow/common/gate_arc_copy.py" "$work/gate_arcs" $FLAT_SLOW_LIBS) \
+  || fail "no Liberty copies for the slow corner"
+corner_libs[fast]=$(python3 "$root/flow/common/gate_arc_copy.py" "$work/gate_arcs" $FLAT_FAST_LIBS) \
+  || fail "no Liberty copies for the fast corner"
+
+# ------------------------------------------------------------------------------
 # Sessions
 # ------------------------------------------------------------------------------
 
@@ -84,11 +98,10 @@ run_session() {
   local mode=$1 corner=$2
   local session=${mode}_$corner
   local libs checks clocks=
+  libs="${corner_libs[$corner]} $FLAT_SRAM_LIBS"
   if [ "$corner" = slow ]; then
-    libs="$FLAT_SLOW_LIBS $FLAT_SRAM_LIBS"
     checks="setup hold"
   else
-    libs="$FLAT_FAST_LIBS $FLAT_SRAM_LIBS"
     checks="hold"
   fi
   [ "$mode" = func ] && clocks="core_clk axi_clk"

@@ -40,6 +40,9 @@ set insertion_limits [expr {[llength $clocks] ? [setting FLAT_INSERTION_LIMITS] 
 set skew_limit       [expr {[llength $clocks] ? [setting FLAT_SKEW_LIMIT] : {}}]
 set offset_limit     [expr {[llength $clocks] ? [setting FLAT_OFFSET_LIMIT] : {}}]
 set clock_sources    [expr {[llength $clocks] ? [setting FLAT_CLOCK_SOURCES] : {}}]
+if {$clock_sources eq "none"} {
+  set clock_sources {}
+}
 set session ${mode}_$corner
 set start [clock seconds]
 
@@ -302,13 +305,12 @@ if {[llength $clocks]} {
     "Every register clock pin of the flat design is measured: the top's flops"
     "and the partitions' flops and SRAM clock pins. The arrival is that of the"
     "rising edge at the core_clk pin (source latency 0), with propagated clocks"
-    "and the session's derates, and for axi_clk it includes the divider register"
-    "and the clock mux. Insertion is the largest late (max) arrival over a"
-    "domain's pins. Skew is the largest late arrival minus the smallest late"
-    "arrival over the same pins, so it leaves out the early/late derate. The"
-    "smallest early (min) arrival is listed for reference. The divider"
-    "register's clock pin is the source of axi_clk and no sink of core_clk, so"
-    "it is left out, and its delay counts in axi_clk's arrivals. The mean"
+    "and the session's derates, and for axi_clk it includes the divider's clock"
+    "gate. Insertion is the largest late (max) arrival over a domain's pins."
+    "Skew is the largest late arrival minus the smallest late arrival over the"
+    "same pins, so it leaves out the early/late derate. The smallest early"
+    "(min) arrival is listed for reference. Clock pins named as clock sources"
+    "(FLAT_CLOCK_SOURCES; none: every register counts) are left out. The mean"
     "offset is the mean late arrival of axi_clk's pins less that of core_clk's."
   } \n]
 

@@ -91,8 +91,8 @@ proc scan_swap_flops {} {
 
 # Clock domain of a scan flop in shift: core when its clock pin is reached
 # from the clock port through buffers, inverters and clock gates, divided when
-# the path also crosses the divider's clock mux, which passes the port's clock
-# on A2 in test mode, and empty otherwise.
+# the path also crosses the divider's clock gate, which test mode holds open,
+# and empty otherwise.
 proc scan_clock_domain {inst clock_net} {
   set net [[$inst findITerm CLK] getNet]
   set domain core
@@ -114,12 +114,12 @@ proc scan_clock_domain {inst clock_net} {
     }
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
+      if {[string match */u_divide_gate [$driver getName]]} {
+        set domain divided
+      }
       set net [[$driver findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
       set net [[$driver findITerm A] getNet]
-    } elseif {[string match */u_clock_mux [$driver getName]]} {
-      set domain divided
-      set net [[$driver findITerm A2] getNet]
     } else {
       return ""
     }

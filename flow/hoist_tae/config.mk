@@ -82,10 +82,11 @@ export MAX_ROUTING_LAYER   = M7
 # ------------------------------------------------------------------------------
 
 export PDN_TCL      = $(TOP_DIR)/pdn.tcl
-# M7 straps every 5.4 um: at 10.8 um the top grid alone dropped 2.26% with the
+# M7 straps every 2.7 um: at 10.8 um the top grid alone dropped 2.26% with the
 # partitions at their measured 39.4 mW, against its share of 2.0%, and at
-# 5.4 um 1.49%.
-export TOP_M7_PITCH_UM ?= 5.40
+# 5.4 um 1.49%. At 2.7 um every partition node dropped 0.7 to 5.8 mV less
+# at global routing, with M7 demand at 0.3% and no overflow (run T11).
+export TOP_M7_PITCH_UM ?= 2.70
 export TOP_MESH_WIDTH_UM ?= 1.600
 export TOP_MESH_PITCH_UM ?= 5.60
 export POST_PDN_TCL = $(TOP_DIR)/check_grid.tcl
@@ -127,6 +128,10 @@ export PRE_CTS_TCL          = $(TOP_DIR)/pre_cts.tcl
 export TOP_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_L
 export TOP_TRUNK_SEGMENT_UM = 100
 export TOP_PAD_BUFFER       = BUFx4_ASAP7_75t_L
+# The divider's clock gate in LVT, like the trunk's buffers, and the pads that
+# bring axi_clk's registers to core_clk's mean, in smaller steps than BUFx4's
+export TOP_DIVIDE_GATE      = ICGx4_ASAP7_75t_L
+export TOP_DIVIDER_PAD      = BUFx2_ASAP7_75t_L
 export TOP_CENTRE_HALF_UM   = 35
 export PART_VIEWS
 
@@ -146,6 +151,6 @@ export TOP_SDC_FILE           = $(SDC_FILE)
 
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl
 
-# The clock mux selects axi_clk ahead of its reference pins, where
+# The divider's clock gate selects axi_clk ahead of its reference pins, where
 # report_checks -from may not end, so the stage metrics are left out.
 export SKIP_REPORT_METRICS = 1

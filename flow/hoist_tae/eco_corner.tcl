@@ -13,6 +13,13 @@ set kind $::env(TOP_REPAIR_KIND)
 # input delays stood at the ideal edge and the session read -289.7 ps of hold
 # at FF on input paths that sign-off passes.
 set ::clock_tree_built 1
+# The session reads run-time copies of the kit's sequential Liberty files in
+# which the clock gates' clock-to-GCLK arcs carry no condition, so that the
+# shift mode's registers behind clock gates, the AXI registers among them,
+# are clocked and repaired, as sign-off times them (gate_arc_copy.py).
+set lib_key [string toupper $::env(CORNERS)]_LIB_FILES
+set ::env($lib_key) [exec python3 flow/common/gate_arc_copy.py $::env(OBJECTS_DIR)/gate_arcs \
+  {*}$::env($lib_key) 2>@ stderr]
 load_design $::env(TOP_REPAIR_IN) $::env(TOP_REPAIR_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
@@ -51,115 +58,93 @@ proc net_pins {} {
 set places_before [instance_places]
 set pins_before   [net_pins]
 
-# Clock edits (the fast session, which runs first)
-# Two edits to the divider's clock, each cited to the sign-off reports of run
-# T06 (slow corner, early arrivals):
-# - axi_clk's registers came 19.5 ps after core_clk's on average in flat
-#   timing, against the budget of 15 ps. The divider's pad buffer is moved
-#   from the first trunk buffer's output to the core_clk pin's net, which is
-#   28 ps earlier, so that the mean lands about 8 ps before core_clk's.
-# - In the shift mode the clock mux passes core_clk from the pad straight to
-#   axi_clk's tree, without the divider register's clock-to-output delay, so
-#   the AXI registers were clocked 84 ps earlier than in the functional mode
-#   (hold -78.7 ps on AXI-to-core paths, and -30 ps at axi_clk_out). Three pad
-#   buffers of about 26 ps each on the mux's test input give that delay back.
-#   The functional mode, in which the mux passes the divider, is unchanged.
-set test_pads [expr {[info exists ::env(TOP_ECO_TEST_PADS)] ? $::env(TOP_ECO_TEST_PADS) : 3}]
-proc eco_clock_edits {pads} {
+# Divider pads (TOP_ECO_EDITS=divider, the first session of the first round)
+# The probe sessions of both corners (divider_report.tcl, on this round's
+# extraction) give axi_clk's mean offset from core_clk's, as flat timing
+# takes it, and the delay of one pad at each corner. The pad chain in front
+# of the divider's clock gate is lengthened or shortened by the count that
+# brings the larger of the two offsets nearest zero, because a pad moves SS
+# about twice as far as FF and the corners cannot both be zeroed.
+proc read_figures {name} {
+  set file [open $::env(RESULTS_DIR)/$name]
+  set figures [dict create {*}[read $file]]
+  close $file
+  foreach key {offset pad_delay pads} {
+    if {![dict exists $figures $key]} {
+      utl::error FLW 1029 "$name holds no $key"
+    }
+  }
+  return $figures
+}
+
+proc eco_divider_pads {} {
+  set slow [read_figures divider_slow.fig]
+  set fast [read_figures divider_fast.fig]
+  set pads [dict get $slow pads]
+  if {[dict get $fast pads] != $pads} {
+    utl::error FLW 1030 "the probe sessions saw different divider pads"
+  }
+  set best 0
+  set best_worst ""
+  for {set change -$pads} {$change <= 8} {incr change} {
+    set worst [expr {max(abs([dict get $slow offset] + $change * [dict get $slow pad_delay]),
+                         abs([dict get $fast offset] + $change * [dict get $fast pad_delay]))}]
+    if {$best_worst eq "" || $worst < $best_worst - 0.05} {
+      set best $change
+      set best_worst $worst
+    }
+  }
+  utl::info FLW 1031 [format "divider offsets %+.1f ps (SS) and %+.1f ps (FF) with %d pads; %+d pads, expected worst %.1f ps" \
+    [dict get $slow offset] [dict get $fast offset] $pads $best $best_worst]
+
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $::env(TOP_PAD_BUFFER)]
-  set divider_pad [$block findInst core_clk_divider_pad_1]
-  if {$divider_pad eq "NULL" || [$block findInst core_clk_divider_pad_2] ne "NULL"} {
-    utl::error FLW 972 "the divider has not the one pad buffer that run T06 gave it"
+  set gate_clock [[$block findInst {u_divider\/u_divide_gate}] findITerm CLK]
+  for {set index $pads} {$index > $pads + $best} {incr index -1} {
+    set pad [$block findInst core_clk_divider_pad_$index]
+    set output [[$pad findITerm Y] getNet]
+    set input [[$pad findITerm A] getNet]
+    if {[$gate_clock getNet] ne $output} {
+      utl::error FLW 1032 "the divider's gate is not on core_clk_divider_pad_$index"
+    }
+    $gate_clock disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+    $gate_clock connect $input
   }
-  if {[$block findInst core_clk_test_pad_1] ne "NULL"} {
-    utl::error FLW 973 "the clock edits were made already"
-  }
-  set port_net [[$block findBTerm core_clk] getNet]
-  set pad_input [$divider_pad findITerm A]
-  $pad_input disconnect
-  $pad_input connect $port_net
-
-  set test_input [[$block findInst {u_divider\/u_clock_mux}] findITerm A2]
-  if {[$test_input getNet] ne [[$divider_pad findITerm Y] getNet]} {
-    utl::error FLW 974 "the clock mux's test input is not on the divider's pad"
-  }
-  lassign [$test_input getAvgXY] - x y
-  for {set index 1} {$index <= $pads} {incr index} {
-    set name core_clk_test_pad_$index
-    set inst [odb::dbInst_create $block $master $name]
+  set master [[ord::get_db] findMaster $::env(TOP_DIVIDER_PAD)]
+  lassign [$gate_clock getAvgXY] - x y
+  for {set index [expr {$pads + 1}]} {$index <= $pads + $best} {incr index} {
+    set inst [odb::dbInst_create $block $master core_clk_divider_pad_$index]
     $inst setLocation $x [expr {$y + round($index * 0.27 * $dbu)}]
     $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect [$test_input getNet]
-    set output [odb::dbNet_create $block ${name}_out]
+    [$inst findITerm A] connect [$gate_clock getNet]
+    set output [odb::dbNet_create $block core_clk_divider_pad_${index}_out]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
-    $test_input disconnect
-    $test_input connect $output
+    $gate_clock disconnect
+    $gate_clock connect $output
   }
-  utl::info FLW 975 "divider pad on [$port_net getName], $pads pad buffers on the mux's test input"
 }
-# Global routing follows every change from here on, the clock edits too.
+
+# Global routing follows every change from here on, the divider edit too.
 global_route -start_incremental
 
-# Further pad buffers on the mux's test input, between the last one and the
-# mux, up to TOP_ECO_TEST_PADS in all (second ECO round: five, two more).
-# Cited to the sign-off of run T08: in the shift mode the output hold of
-# axi_clk_out against scan_clk's mean arrival missed by 7.6 ps at FF and
-# 0.3 ps at TT, and the shift mode's hold on AXI-to-core paths by 10.1 ps at
-# FF, with three pad buffers.
-proc eco_test_pad {pads} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $::env(TOP_PAD_BUFFER)]
-  set last 0
-  while {[$block findInst core_clk_test_pad_[expr {$last + 1}]] ne "NULL"} {
-    incr last
-  }
-  if {$last == 0} {
-    utl::error FLW 1025 "no pad buffer on the mux's test input to add to"
-  }
-  for {} {$last < $pads} {incr last} {
-    set test_input [[$block findInst {u_divider\/u_clock_mux}] findITerm A2]
-    set previous [$block findInst core_clk_test_pad_$last]
-    if {[$test_input getNet] ne [[$previous findITerm Y] getNet]} {
-      utl::error FLW 1026 "the clock mux's test input is not on core_clk_test_pad_$last"
-    }
-    lassign [$test_input getAvgXY] - x y
-    set name core_clk_test_pad_[expr {$last + 1}]
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation $x [expr {$y + round(($last + 1) * 0.27 * $dbu)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect [$test_input getNet]
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    [$inst findITerm Y] connect $output
-    $test_input disconnect
-    $test_input connect $output
-  }
-  utl::info FLW 1027 "$last pad buffers on the mux's test input"
-}
-
-# The clock edits go into the first session of a round (TOP_ECO_EDITS):
-# clock, the two edits above; test_pad, more pad buffers; none.
 set edits [expr {[info exists ::env(TOP_ECO_EDITS)] ? $::env(TOP_ECO_EDITS) : "none"}]
 switch $edits {
-  clock    { eco_clock_edits $test_pads; global_connect }
-  test_pad { eco_test_pad $test_pads; global_connect }
-  none     {}
-  default  { utl::error FLW 1028 "unknown TOP_ECO_EDITS $edits" }
+  divider { eco_divider_pads; global_connect }
+  none    {}
+  default { utl::error FLW 1028 "unknown TOP_ECO_EDITS $edits" }
 }
 
 # Parasitics: every net is first estimated from placement, and then the
 # extraction of the routed database (written by eco_extract.tcl in a session
 # of its own) overrides the nets that it holds, except the nets that the
-# clock edits or an earlier session changed: a copy of the extraction leaves
-# those out (spef_drop_nets.py), so that they keep their estimates. The
-# repair estimates each net that it changes itself. Without the estimate, the
-# repair timed the nets that it made on wire load models (EST-0027 in run
-# T07); estimated before the clock edits, the repair stopped on EST-0104
-# (nets changed since the estimate).
+# divider edit or an earlier session of the round changed: a copy of the
+# extraction leaves those out (spef_drop_nets.py), so that they keep their
+# estimates. The repair estimates each net that it changes itself. Without
+# the estimate, the repair timed the nets that it made on wire load models
+# (EST-0027 in run T07).
 set changed_before {}
 set nets_in $::env(RESULTS_DIR)/[file rootname $::env(TOP_REPAIR_IN)].nets
 if {[file exists $nets_in]} {

@@ -23,39 +23,18 @@ if {$kind ni {setup hold}} {
 }
 set delay [dict get {setup max hold min} $kind]
 
-# The kit's clock gate (ICGx*) gives its clock-to-GCLK arcs the condition
-# "(ENA) + (!ENA * SE)", under which OpenSTA passes no clock edge once the
-# shift mode holds SE at 1: the registers behind every clock gate were
-# unclocked in the shift mode's sessions, so that scan_clk's mean arrival,
-# and with it the port delays' reference register, came out other than in
-# sign-off, which times those registers (run T09: the second round's shift
-# session read +10.1 ps of hold on an AXI input, sign-off -1.0 ps). The
-# session reads a run-time copy of each Liberty file with that condition
-# taken off the clock gates' clock-to-GCLK timing arcs (not off their power
-# or pulse-width groups), in the build folder, never committed.
-proc timed_gate_copy {path} {
-  if {![regexp {_SEQ_} [file tail $path]]} { return $path }
-  set file [open $path]
-  set text [read $file]
-  close $file
-  set removed [regsub -all {(timing_type : combinational_(?:rise|fall);)\n[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";} \
-    $text {\1} text]
-  if {$removed == 0} {
-    utl::error FLW 1050 "no clock-gate arc condition found in $path"
-  }
-  set copy $::env(OBJECTS_DIR)/eco_vt_[file tail $path]
-  set file [open $copy w]
-  puts -nonewline $file $text
-  close $file
-  utl::info FLW 1051 "$removed clock-gate arc conditions removed in the copy of [file tail $path]"
-  return $copy
-}
-
+# The session reads run-time copies of the kit's sequential Liberty files in
+# which the clock gates' clock-to-GCLK arcs carry no condition, so that the
+# shift mode's registers behind clock gates are clocked, as in sign-off
+# (gate_arc_copy.py gives the reason; run T09: the second round's shift
+# session, on the kit's files, read +10.1 ps of hold on an AXI input where
+# sign-off read -1.0 ps).
 source_env_var_if_exists PLATFORM_TCL
 set corner $::env(CORNERS)
 define_corners $corner
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty -corner $corner [timed_gate_copy $lib]
+foreach lib [exec python3 flow/common/gate_arc_copy.py $::env(OBJECTS_DIR)/gate_arcs 2>@ stderr \
+               {*}$::env([string toupper $corner]_LIB_FILES)] {
+  read_liberty -corner $corner $lib
 }
 read_db $::env(RESULTS_DIR)/$::env(TOP_VT_IN)
 set ::clock_tree_built 1

@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set trunk_master [[ord::get_db] findMaster $::env(TOP_TRUNK_BUFFER)]
 set pad_master   [[ord::get_db] findMaster $::env(TOP_PAD_BUFFER)]
+set divider_pad_master [[ord::get_db] findMaster $::env(TOP_DIVIDER_PAD)]
 
 # ------------------------------------------------------------------------------
 # Procedures
@@ -89,9 +90,9 @@ foreach name $::branch_roots {
   }
 }
 
-# Pins that the tree hook took off core_clk
+# The divider's clock gate's clock pin, which the tree hook took off core_clk
 set divider_pins {}
-foreach name {{u_divider\/u_divide_reg} {u_divider\/u_clock_mux}} pin {CLK A2} {
+foreach name {{u_divider\/u_divide_gate}} pin {CLK} {
   set iterm [[$block findInst $name] findITerm $pin]
   if {[$iterm getNet] ne "NULL"} {
     utl::error FLW 947 "$name/$pin was not taken off core_clk"
@@ -169,8 +170,8 @@ close $part_file
 puts [format "Partition from its pin, late at the slow corner: mean %.1f ps, latest %.1f ps" \
   $::part_late $::part_latest]
 
-# Head of a register's branch: the clock gate, root or mux at the head of its
-# clock net, through the builder's buffers and the pads
+# Head of a register's branch: the clock gate or root at the head of its clock
+# net, through the builder's buffers and the pads
 proc branch_head {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 48} {incr depth} {
@@ -403,11 +404,11 @@ dict for {head pins} $::branch_pins {
   if {$head eq "axi_clk_registers_root"} {
     lappend axi_heads [list $head [$inst findITerm A]]
   } elseif {[string match ICG* [[$inst getMaster] getName]] &&
-            [string match *u_clock_mux [branch_head [$inst findITerm CLK]]]} {
+            [string match *u_divide_gate [branch_head [$inst findITerm CLK]]]} {
     lappend axi_heads [list $head [$inst findITerm CLK]]
   }
 }
-set axi_net [[[$block findInst {u_divider\/u_clock_mux}] findITerm Y] getNet]
+set axi_net [[[$block findInst {u_divider\/u_divide_gate}] findITerm GCLK] getNet]
 set means [branch_means axi_clk]
 set axi_target [tcl::mathfunc::max {*}[lmap entry $axi_heads { dict get $means [lindex $entry 0] }]]
 for {set round 1} {$round <= 4} {incr round} {
@@ -449,12 +450,14 @@ proc move_pins {pins net} {
   }
 }
 
+# The tap is early enough for at least one pad, whose delay the first ECO
+# round's divider edit measures.
 set feed_nets $trunk_nets
 for {set divider_tap [expr {[llength $feed_nets] - 1}]} {$divider_tap >= 0} {incr divider_tap -1} {
   move_pins $divider_pins [lindex $feed_nets $divider_tap]
   set early [axi_lead]
   puts [format "Divider on trunk net %2d: axi_clk registers %.1f ps before core_clk's" $divider_tap $early]
-  if {$early >= -10.0} break
+  if {$early >= 0.0} break
 }
 if {$divider_tap < 0} {
   utl::error FLW 949 "axi_clk registers later than core_clk's from every trunk net"
@@ -465,7 +468,7 @@ set divider_step 0.0
 set divider_pads 0
 while {$early >= 0.5 * $divider_step && $divider_pads < 40} {
   incr divider_pads
-  set pad_net [clock_buffer core_clk_divider_pad_$divider_pads $pad_master \
+  set pad_net [clock_buffer core_clk_divider_pad_$divider_pads $divider_pad_master \
     [expr {$divider_x / double($dbu)}] [expr {$divider_y / double($dbu) + $divider_pads * 0.27}] \
     [[lindex $divider_pins 0] getNet]]
   move_pins $divider_pins $pad_net
@@ -505,7 +508,7 @@ proc ungated_clock {net root} {
 # axi_clk_out is taken from the leaf net of the ungated AXI register nearest
 # to its pin, so that its edge comes with those of the AXI registers. The
 # port's buffer has replaced the RTL's.
-set axi_root [[[$block findInst {u_divider\/u_clock_mux}] findITerm Y] getNet]
+set axi_root [[[$block findInst {u_divider\/u_divide_gate}] findITerm GCLK] getNet]
 set out_buffer ""
 foreach iterm [[[$block findBTerm axi_clk_out] getNet] getITerms] {
   if {[$iterm isOutputSignal]} {

@@ -10,25 +10,32 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm core_clk] getNet]
-set mux [$block findInst {u_divider\/u_clock_mux}]
-set axi_net [[$mux findITerm Y] getNet]
+set divide_gate [$block findInst {u_divider\/u_divide_gate}]
+set axi_net [[$divide_gate findITerm GCLK] getNet]
+
+# The divider's clock gate is the source of axi_clk. It takes the LVT flavour
+# of its cell (TOP_DIVIDE_GATE), like the trunk's buffers, so that its delay,
+# which shrinks at FF more than the wire-loaded trunk's, is small.
+$divide_gate swapMaster [[ord::get_db] findMaster $::env(TOP_DIVIDE_GATE)]
 
 # Trunk loads
 # The tree builder would give the partitions a macro tree of their own and
-# clock the divider as a leaf, late for axi_clk. Their clock pins and the
-# divider's come off core_clk here and are hung on the trunk after the tree.
+# clock the divider's gate as a leaf, late for axi_clk. Their clock pins and
+# the gate's come off core_clk here and are hung on the trunk after the tree.
+# The divide-by-2 register, which makes the gate's enable, stays on core_clk
+# as one of the top's registers.
 set ::trunk_loads {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set name [$inst getName]
-  if {[[$inst getMaster] isBlock] || [string map {\\ {}} $name] in {u_divider/u_divide_reg u_divider/u_clock_mux}} {
+  if {[[$inst getMaster] isBlock] || [string map {\\ {}} $name] eq "u_divider/u_divide_gate"} {
     lappend ::trunk_loads [list $name [[$iterm getMTerm] getName]]
     $iterm disconnect
   }
 }
 utl::info FLW 941 "[llength $::trunk_loads] clock pins taken off core_clk for the trunk"
-if {[llength $::trunk_loads] != 10} {
-  utl::error FLW 942 "expected the 8 partitions, the divider and its mux on core_clk"
+if {[llength $::trunk_loads] != 9} {
+  utl::error FLW 942 "expected the 8 partitions and the divider's clock gate on core_clk"
 }
 
 # Gates across columns
@@ -96,7 +103,8 @@ utl::info FLW 938 "$copies copies of clock gates for registers in further column
 # a column point or the centre. Each branch has a root for its registers and
 # one for its clock gates, which the trunk feeds after the tree, each through
 # a pad that balances it to the partitions' flops. The AXI registers get a
-# root of their own below the clock mux, beside the AXI clock gates.
+# root of their own below the divider's clock gate, beside the AXI clock
+# gates.
 proc sink_kind {iterm} {
   set master [[[$iterm getInst] getMaster] getName]
   set pin    [[$iterm getMTerm] getName]
@@ -153,7 +161,7 @@ proc make_root {name members input_net} {
 }
 
 set ::branch_roots {}
-set tree_nets [list $axi_net]
+set tree_nets {}
 dict for {name members} $sinks {
   set input [expr {$name eq "axi_clk_registers" ? $axi_net : $clock_net}]
   lappend tree_nets [make_root $name $members $input]
@@ -164,8 +172,8 @@ detailed_placement
 
 # Tree nets
 # The builder is given every clock net below the roots, so that it leaves the
-# trunk to the post-tree hook: the roots' nets, the clock mux's output and
-# every clock gate's output.
+# trunk to the post-tree hook: the roots' nets and every clock gate's output,
+# the divider's among them.
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm GCLK] getNet]
@@ -177,11 +185,11 @@ foreach inst [$block getInsts] {
 
 # The builder copies a clock gate or root whose loads lie far apart, and
 # gives the copy's output no tree because that net is not in its list. It
-# leaves the drivers of fixed cells alone, so the gates, the roots and the
-# clock mux are held FIRM through the tree and released after it.
+# leaves the drivers of fixed cells alone, so the gates, the divider's among
+# them, and the roots are held FIRM through the tree and released after it.
 set ::held_drivers {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] || [regexp {_root$} [$inst getName]] || $inst eq $mux} {
+  if {[string match ICG* [[$inst getMaster] getName]] || [regexp {_root$} [$inst getName]]} {
     $inst setPlacementStatus FIRM
     lappend ::held_drivers [$inst getName]
   }

@@ -101,10 +101,22 @@ $(TOP_RESULTS)/5_2_route_drt.spef: $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_DIR)/e
 	$(TOP_EXTRACT) RUN_LOG_NAME_STEM=5_2_route_extract_drt CORNERS=slow \
 	  TOP_EXTRACT_IN=5_2_route_drt.odb TOP_REPAIR_SDC=5_1_grt.sdc
 
-$(TOP_RESULTS)/5_2_route_hold.odb: $(TOP_RESULTS)/5_2_route_drt.spef $(TOP_DIR)/eco_corner.tcl
+# axi_clk's mean offset and the divider pads' delay at SS and FF on the routed
+# top, one corner a session, for the first round's divider edit
+$(TOP_RESULTS)/divider_fast.fig: $(TOP_RESULTS)/5_2_route_drt.spef $(TOP_DIR)/divider_report.tcl \
+                                 constraints/hoist_tae.func.sdc
+	cp constraints/hoist_tae.func.sdc $(TOP_RESULTS)/5_2_route_func.sdc
+	$(foreach corner,slow fast,\
+	  $(TOP_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(TOP_DIR)/divider_report.tcl RUN_LOG_NAME_STEM=5_2_route_divider_$(corner) \
+	    CORNERS=$(corner) TOP_PROBE_IN=5_2_route_drt.odb TOP_PROBE_SDC=5_2_route_func.sdc \
+	    TOP_PROBE_SPEF=5_2_route_drt.spef TOP_PROBE_FIGURES=divider_$(corner).fig \
+	    "TOP_PROBE_PINS=$(TOP_DIVIDER_PINS)" &&) true
+
+$(TOP_RESULTS)/5_2_route_hold.odb: $(TOP_RESULTS)/divider_fast.fig $(TOP_DIR)/eco_corner.tcl \
+                                    flow/common/gate_arc_copy.py
 	rm -f $(TOP_RESULTS)/5_2_route_drt.nets
 	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco_hold CORNERS=fast TOP_REPAIR_KIND=hold \
-	  TOP_ECO_EDITS=clock TOP_REPAIR_IN=5_2_route_drt.odb TOP_REPAIR_SPEF=5_2_route_drt.spef \
+	  TOP_ECO_EDITS=divider TOP_REPAIR_IN=5_2_route_drt.odb TOP_REPAIR_SPEF=5_2_route_drt.spef \
 	  TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_hold.odb
 
 $(TOP_RESULTS)/5_2_route_setup.odb: $(TOP_RESULTS)/5_2_route_hold.odb $(TOP_DIR)/spef_drop_nets.py
@@ -121,9 +133,9 @@ $(TOP_RESULTS)/5_2_route_eco.odb: $(TOP_RESULTS)/5_2_route_setup.odb $(TOP_DIR)/
 	  TOP_ROUTE_IN=5_2_route_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_ROUTE_OUT=5_2_route_eco.odb
 
 # A second round (run T09) repairs what the sign-off of the first round's
-# result (run T08) still found: hold in the shift mode, at FF and at SS, with two
-# more pad buffers on the clock mux's test input, and then hold at FF and
-# setup at SS in the func mode, on the extraction of the first round's route.
+# result (run T08) still found: hold in the shift mode, at FF and at SS, and
+# then hold at FF and setup at SS in the func mode, on the extraction of the
+# first round's route.
 TOP_SHIFT_SDC = constraints/hoist_tae.shift.sdc
 $(TOP_RESULTS)/5_2_route_eco.spef: $(TOP_RESULTS)/5_2_route_eco.odb
 	$(TOP_EXTRACT) RUN_LOG_NAME_STEM=5_2_route_extract_eco CORNERS=slow \
@@ -133,7 +145,7 @@ $(TOP_RESULTS)/5_2_route_eco2_sff.odb: $(TOP_RESULTS)/5_2_route_eco.spef $(TOP_S
 	rm -f $(TOP_RESULTS)/5_2_route_eco.nets
 	cp $(TOP_SHIFT_SDC) $(TOP_RESULTS)/5_2_route_shift.sdc
 	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco2_sff CORNERS=fast TOP_REPAIR_KIND=hold \
-	  TOP_ECO_EDITS=test_pad TOP_ECO_TEST_PADS=5 TOP_REPAIR_IN=5_2_route_eco.odb TOP_REPAIR_SPEF=5_2_route_eco.spef \
+	  TOP_REPAIR_IN=5_2_route_eco.odb TOP_REPAIR_SPEF=5_2_route_eco.spef \
 	  TOP_REPAIR_SDC=5_2_route_shift.sdc TOP_REPAIR_OUT=5_2_route_eco2_sff.odb
 
 $(TOP_RESULTS)/5_2_route_eco2_sss.odb: $(TOP_RESULTS)/5_2_route_eco2_sff.odb
@@ -172,7 +184,7 @@ $(TOP_RESULTS)/5_2_route_eco2.spef: $(TOP_RESULTS)/5_2_route_eco2.odb
 	$(TOP_EXTRACT) RUN_LOG_NAME_STEM=5_2_route_extract_eco2 CORNERS=slow \
 	  TOP_EXTRACT_IN=5_2_route_eco2.odb TOP_REPAIR_SDC=5_1_grt.sdc
 
-$(TOP_RESULTS)/5_2_route_eco3_sss.odb: $(TOP_RESULTS)/5_2_route_eco2.spef $(TOP_DIR)/eco_vt.tcl \
+$(TOP_RESULTS)/5_2_route_eco3_sss.odb: $(TOP_RESULTS)/5_2_route_eco2.spef $(TOP_DIR)/eco_vt.tcl flow/common/gate_arc_copy.py \
                                        $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
 	cp $(TOP_FUNC_SDC) $(TOP_RESULTS)/5_2_route_func.sdc
 	cp $(TOP_SHIFT_SDC) $(TOP_RESULTS)/5_2_route_shift.sdc
@@ -267,16 +279,19 @@ top-image:
 top-clean:
 	rm -rf $(TOP_WORK)/*/asap7/hoist_tae/$(TOP_VARIANT)
 
-# Stage delays of axi_clk's source path at SS and FF on the third ECO
+# Stage delays of axi_clk's source path at SS and FF, beside the trunk's:
+# logs/.../divider_slow.log and divider_fast.log. By default on the third ECO
 # round's database (its wires are the second round's, whose extraction it
-# reads), beside the trunk's: logs/.../divider_slow.log and divider_fast.log
-TOP_DIVIDER_PINS = core_clk_divider_pad_1/A core_clk_divider_pad_1/Y u_divider/u_divide_reg/CLK \
-                   u_divider/u_divide_reg/QN u_divider/u_clock_mux/Y clkbuf_0_net924/Y \
-                   axi_clk_registers_root/Y core_clk_trunk_1/A core_clk_trunk_1/Y core_clk_trunk_2/Y \
-                   core_clk_west_1/Y core_clk_west_2/Y core_clk_column_1/Y
+# reads); TOP_DIVIDER_SPEF=none estimates the wires of an earlier stage.
+TOP_DIVIDER_IN   ?= 5_2_route_eco3.odb
+TOP_DIVIDER_SDC  ?= 5_2_route_func.sdc
+TOP_DIVIDER_SPEF ?= 5_2_route_eco2.spef
+TOP_DIVIDER_PINS ?= core_clk_trunk_1/A core_clk_trunk_1/Y core_clk_trunk_2/Y core_clk_divider_pad_1/Y \
+                    u_divider/u_divide_gate/CLK u_divider/u_divide_gate/GCLK axi_clk_registers_root/Y \
+                    core_clk_west_1/Y core_clk_column_1/Y
 .PHONY: top-divider
 top-divider:
 	$(foreach corner,slow fast,\
 	  $(TOP_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(TOP_DIR)/divider_report.tcl RUN_LOG_NAME_STEM=divider_$(corner) \
-	    CORNERS=$(corner) TOP_PROBE_IN=5_2_route_eco3.odb TOP_PROBE_SDC=5_2_route_func.sdc \
-	    TOP_PROBE_SPEF=5_2_route_eco2.spef "TOP_PROBE_PINS=$(TOP_DIVIDER_PINS)" &&) true
+	    CORNERS=$(corner) TOP_PROBE_IN=$(TOP_DIVIDER_IN) TOP_PROBE_SDC=$(TOP_DIVIDER_SDC) \
+	    TOP_PROBE_SPEF=$(TOP_DIVIDER_SPEF) "TOP_PROBE_PINS=$(TOP_DIVIDER_PINS)" &&) true

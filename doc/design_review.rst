@@ -10,7 +10,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. A second review
 of the plan added five cases (S1 to S5). The clock closure change of the top
 was reviewed twice: its plan (C1 to C4), and the scripts of the new trees by
-a reviewer with no part in their design (T1 to T14, section 2). Each fault that held is listed in the
+a reviewer with no part in their design (T1 to T14, section 2), and the
+divider's clock gate likewise (D1 to D8, section 3). Each fault that held is listed in the
 following table with its fix and the test or run that covers it. Bench runs
 are named by their plusargs (``test=NAME``), as the sign-off reports them.
 
@@ -324,4 +325,81 @@ in the following table with what became of it.
      - A file handle was left open and one variable was unused.
      - minor
      - Held. Fixed.
+     - none needed
+
+3. Review of the divider's clock gate
+=====================================
+
+The change from the divider register's output to a clock gate on core_clk
+(RTL, constraints, tree hooks, ECO edit, Liberty copies and testbench
+check) was reviewed before its first full run (T12) by a reviewer with no
+part in its design. The reviewer simulated the kit's models in Icarus, timed
+small netlists of both dividers in OpenSTA and ran the testbench on a copy
+with mutants. Each finding is listed in the following table with what
+became of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Outcome
+     - Cover
+   * - D1
+     - The tree hook could accept a tap with no pad, and the probe of the
+       first ECO round, which measures a pad's delay, would then stop the
+       ECO.
+     - moderate
+     - Held. The hook accepts a tap only where at least one pad follows.
+     - tree stage log of run T12
+   * - D2
+     - Nothing checked that both resets together stop axi_clk. A divider
+       that is never set passed all 15 runs.
+     - moderate
+     - Held. The power-on reset now fails on any rise of axi_clk_out, or
+       a level other than 0, with both resets asserted. That mutant fails
+       every run (8 rises).
+     - every testbench run
+   * - D3
+     - A pulse of both resets between two core_clk edges drops an
+       axi_clk_out pulse without restarting the waveform check's count.
+     - minor
+     - Held. The count restarts on the asynchronous condition.
+     - every testbench run
+   * - D4
+     - The output delay of axi_clk_out against core_clk, which is meant to
+       bound how late it leaves, finds no path in OpenSTA on a port that
+       carries a generated clock (old and new divider alike).
+     - minor
+     - Open. Not yet checked on the routed top.
+     - none yet
+   * - D5
+     - M7 straps at 2.7 um come in the same run, so a change of the results
+       cannot be put to one change alone.
+     - moderate
+     - Accepted. The grid is judged by the drop and the divider by flat
+       timing's offset, and run T12's record keeps them apart.
+     - run T12
+   * - D6
+     - The README, the pending row, the crossing's reason, the interface
+       specification and the modes section still described the old
+       divider.
+     - minor
+     - Held. Rewritten.
+     - none needed
+   * - D7
+     - Results of the new structure were stated before any run had
+       measured them.
+     - minor
+     - Held. Stated as the budget, with the figures of run T12 beside it.
+     - none needed
+   * - D8
+     - The Liberty copies were written in place, where a parallel session
+       could read half a file, and the copy script was no prerequisite of
+       the ECO stages.
+     - minor
+     - Held. Written to a temporary file and renamed, and named as a
+       prerequisite.
      - none needed

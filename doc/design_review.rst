@@ -9,10 +9,10 @@ Hoist-TAE design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. A second review
 of the plan added five cases (S1 to S5). The clock closure change of the top
-was reviewed twice: its plan (C1 to C4), and the scripts of the new trees by
-a reviewer with no part in their design (T1 to T14, section 2), and the
-divider's clock gate likewise (D1 to D8, section 3). Each fault that held is listed in the
-following table with its fix and the test or run that covers it. Bench runs
+was reviewed twice: its plan (C1 to C4), and the scripts of the new trees by a
+reviewer with no part in their design (T1 to T14, section 2), and the divider's
+clock gate likewise (D1 to D8, section 3). Each fault that held is listed in
+the following table with its fix and the test or run that covers it. Bench runs
 are named by their plusargs (``test=NAME``), as the sign-off reports them.
 
 1. Findings

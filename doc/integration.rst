@@ -13,17 +13,16 @@ half of the receiver. The block holds eight hardened partitions
 them. Ports and registers are defined in the interface specification, and
 the processing, clocks and floorplan in the design specification.
 
-This is release 1.0, at commit d60052f. One make signoff from a clean
-checkout of that commit (run B02) gave SIGNOFF PASS at both levels, and
-signoff run --release passed at both levels on that build. Its figures
-equal those of runs P17 (partition) and T10 (top, the routed top of run
-T06 after three ECO rounds), which were built stage by stage from the same
-flow, so the figures below name those runs. One budget of the project's flat
-timing is missed (axi_clk's mean arrival at FF, section 2.2). Each miss
-that concerns the chip is stated in the section it belongs to. Every
-measured figure names the run that made it, and the top's figures are those
-of run T10, except where a row names an earlier run. The records of the
-runs are kept with the project.
+This is release 1.1, at commit 4959f78. One make signoff from a clean
+checkout of that commit (run B03) gave SIGNOFF PASS at both levels, every
+check of the project passed, and signoff run --release passed at both
+levels on that build. Its figures equal those of runs P17 (partition) and
+T14 (top, the three ECO rounds on run T12's detailed route), which were
+built stage by stage from the same flow. Each miss that concerns the chip
+is stated in the section it belongs to. Every measured figure names the run
+that made it, and the top's figures are those of run B03, except where a
+row names an earlier run. The records of the runs are kept with the
+project.
 
 1. Outline
 ==========
@@ -36,10 +35,10 @@ Item                               Value                   Run
 Die                                548.32 x 311.58 um      T02
 Die area                           170,844 um2             T05
 Partitions                         8, 128.52 um square     T02
-Channels between partitions        10.01 um                T10
+Channels between partitions        10.01 um                B03
 Signal layers                      M1 to M7                T05
 Power-only layers                  M8, M9                  T05
-Cells of both levels               301,098                 T05
+Cells of both levels               301,097                 B03
 =================================  ======================  ==========
 
 West pins (pilots and seeds) and east pins (estimates and timing results)
@@ -78,17 +77,17 @@ their parasitics (make flat-timing), and the mean arrival from sign-off.
 =============================================  ========  ===================  ===============
 Figure                                         Limit     Measured             Run
 =============================================  ========  ===================  ===============
-core_clk insertion, latest register            600 ps    565.2 ps             T10, flat
-axi_clk insertion, latest register             715 ps    539.9 ps             T10, flat
-core_clk skew                                  100 ps    80.8 ps              T10, flat
-axi_clk skew                                   100 ps    36.6 ps              T10, flat
-axi_clk mean after core_clk's, SS / FF         15 ps     2.8 / -33.1 ps       T10, flat
+core_clk insertion, latest register            600 ps    536.7 ps             B03, flat
+axi_clk insertion, latest register             715 ps    519.1 ps             B03, flat
+core_clk skew                                  100 ps    79.7 ps              B03, flat
+axi_clk skew                                   100 ps    42.4 ps              B03, flat
+axi_clk mean after core_clk's, SS / FF         15 ps     1.7 / -10.3 ps       B03, flat
 Partition clock pins                           --        279.3 to 284.7 ps    T06, tree stage
 Partitions' flops                              --        531.1 to 536.5 ps    T06, tree stage
 Partition, own pin to its registers (mean)     --        251.8 ps             P17, views
 Partition, own pin to its latest sink          --        274.4 ps             P17, views
-Port registers from the mean                   50 ps     41.9 ps              T10, sign-off
-Clock slew at the typical corner (TT)          60 ps     44.3 ps              T10, sign-off
+Port registers from the mean                   50 ps     47.6 ps              B03, sign-off
+Clock slew at the typical corner (TT)          60 ps     42.6 ps              B03, sign-off
 =============================================  ========  ===================  ===============
 
 The port budgets of section 3 count from the mean arrival of the clock at
@@ -97,8 +96,8 @@ aligned with the FFT and the equalizer, the chip's tree must therefore
 deliver core_clk to the block's pin earlier than to the neighbours'
 registers, by the block's mean insertion, about 533 ps late at SS in run
 T06 (the partitions' flops). The design limit of 600 ps on the latest sink
-is the figure to plan the tree with, and run T10's latest sink lies at
-565.2 ps (flat timing).
+is the figure to plan the tree with, and run B03's latest sink lies at
+536.7 ps (flat timing).
 
 The top's registers hang on branch trees fed from the trunk's column points,
 each balanced to the partitions' flops at its column, so the port registers
@@ -212,9 +211,9 @@ Item                               Value                           Run
 =================================  ==============================  ==========
 Bumps                              66 (11 x 6), 33 VDD, 33 VSS     T02
 Bump pitch and pad                 50 um, 16 um square on M9       T02
-M7 strap pitch                     5.4 um                          T04
+M7 strap pitch                     2.7 um                          T12
 Supply, typical                    0.70 V                          T04
-Power, virus workload (TT)         324.3 mW                        T10
+Power, virus workload (TT)         324.4 mW                        B03
 Power of one partition             39.78 mW                        P17
 =================================  ==============================  ==========
 
@@ -232,9 +231,9 @@ the chip's. The measured drops are shown in the following table.
 Figure                                          Limit     Measured                    Run
 ==============================================  ========  ==========================  ===============
 Partition, virus power                          0.4%      0.321% (2.25 mV)            P17
-Top, virus power                                2.0%      1.62%                       T10, sign-off
-Both levels, 1.25 times virus power, VDD        3%        1.76% at u_part0            T10, ir-total
-Both levels, 1.25 times virus power, VSS        3%        1.86% at u_part7            T10, ir-total
+Top, virus power                                2.0%      1.28%                       B03, sign-off
+Both levels, 1.25 times virus power, VDD        3%        1.55% at u_part0            B03, ir-total
+Both levels, 1.25 times virus power, VSS        3%        1.62% at u_part7            B03, ir-total
 ==============================================  ========  ==========================  ===============
 
 In the totals of both levels the top's share is its worst drop over each
@@ -276,11 +275,11 @@ Chains           Count   Flops of                                Flops per chain
 All              40      Both levels                             38,606 in all     T05
 ===============  ======  ======================================  ================  ======
 
-The shift simulation of the final netlists passes all 40 chains (run T05).
-It runs without cell delays. The timing of the shift paths is not yet met.
-Sign-off of run T05 finds hold misses of up to -89.1 ps at the fast corner
-on 422 paths into scan inputs between branches of the top's register tree,
-and flat timing reads -15.2 ps of hold in shift at the slow corner.
+The shift simulation of the final netlists passes all 40 chains (run
+B03). It runs without cell delays. The shift paths meet timing in sign-off
+(hold +0.7 ps at the fast corner, run B03) and in flat timing of both
+netlists (hold +0.4 ps at the fast corner, run B03). That hold margin is
+thin, and the worst sign-off path lies inside the top's estimate spine.
 
 8. Memory BIST through AXI4-Lite
 ================================
@@ -327,10 +326,11 @@ The views of both levels are written by ``make handoff`` from each level's
 routed database into ``build/handoff/tae_partition/`` and
 ``build/handoff/hoist_tae/``. They are not kept in the repository. The
 partition is written first, because the top's Liberty embeds the partition's
-Liberty. ``make handoff`` ran on the build of run B02 (commit d60052f)
+Liberty. ``make handoff`` ran on the build of run B03 (commit 4959f78)
 and wrote the 13 files of each level in 4 minutes. The partition's
 parasitics came from its release sign-off, and the top's were extracted by
-``make handoff``, since the top's sign-off had not yet written its own. The views of
+``make handoff``, since the top's release sign-off had not yet written its
+own; they were not compared with sign-off's. The views of
 each level are listed in the following table.
 
 =================================  ===================================================

@@ -43,4 +43,5 @@ B02    release sign-off         0 (+24.1)       0               +3.2 (FF)     0 
 T12    top sign-off             0 (+20.5)       0               -3.6 (FF)     0          0      170,843 die  divider clock gate, M7 2.7
 T13    top timing groups        0 (+20.5)       0               +2.6 (FF)     0          0      170,843 die  pad flavours, flat passes
 T14    top sign-off             0 (+30.0)       0               +0.7 (FF)     0          0      170,843 die  three rounds again, PASS
+B03    release sign-off         0 (+30.0)       0               +0.7 (FF)     0          0      170,843 die  make signoff, release 1.1
 =====  =======================  ==============  ==============  ============  =========  =====  ===========  ===========================

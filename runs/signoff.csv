@@ -1,19 +1,19 @@
 name,figure,value
 hoist_tae,bench_candidate_cycles,6378
 hoist_tae,bench_refine_cycles,15
-hoist_tae,cell_area_um2,5487.46
+hoist_tae,cell_area_um2,5470.43
 hoist_tae,core_area_um2,167215
 hoist_tae,die_area_um2,170844
 hoist_tae,excepted_endpoints,20
 hoist_tae,exceptions,8
-hoist_tae,hold_slack_ns,0.003195
+hoist_tae,hold_slack_ns,0.000723
 hoist_tae,max_delays_ns,1
 hoist_tae,period_ns,1
-hoist_tae,power_mw,324.344
-hoist_tae,setup_slack_ns,0.024105
-hoist_tae,synth_cells,22645
-hoist_tae,timed_endpoints,35221
-hoist_tae,wire_length_um,738851
+hoist_tae,power_mw,324.356
+hoist_tae,setup_slack_ns,0.029968
+hoist_tae,synth_cells,22644
+hoist_tae,timed_endpoints,35217
+hoist_tae,wire_length_um,732886
 tae_partition,bench_candidate_cycles,6378
 tae_partition,bench_refine_cycles,15
 tae_partition,cell_area_um2,5681.39
@@ -23,7 +23,7 @@ tae_partition,excepted_endpoints,0
 tae_partition,exceptions,4
 tae_partition,hold_slack_ns,0.015822
 tae_partition,period_ns,1
-tae_partition,power_mw,39.783
+tae_partition,power_mw,39.7829
 tae_partition,setup_slack_ns,0.000225
 tae_partition,synth_cells,37694
 tae_partition,timed_endpoints,16258

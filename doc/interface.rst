@@ -60,7 +60,8 @@ Candidate queue             Emptied                                        Unaff
 Pilot grids                 Emptied, partly filled occasions discarded     Unaffected
 Memory BIST in progress     Aborted, BIST_STATUS keeps its last fail bits  Completes; its done interrupt is lost
 AXI ready and valid outs    Unaffected                                     Forced low at once
-AXI registers               Keep their values                              Return to their reset values
+CAND_COUNT                  Cleared                                        Cleared
+Other AXI registers         Keep their values                              Return to their reset values
 Outstanding window read     Completes with SLVERR                          The response is dropped
 axi_clk_out                 Keeps toggling                                 Keeps toggling
 ==========================  =============================================  ==============================================
@@ -181,23 +182,23 @@ write (address and data both valid) and a read are pending in the same cycle,
 the write is performed first, so a read of the same register returns the
 newly written value. Every response is OKAY except those given in section 5.3.
 
-=================================  =====  ===============================
-Signal                             Dir    Description
-=================================  =====  ===============================
-s_axi_awvalid, s_axi_awready       in/out Write address handshake
-s_axi_awaddr[15:0]                 in     Write byte address
-s_axi_wvalid, s_axi_wready         in/out Write data handshake
-s_axi_wdata[31:0]                  in     Write data
-s_axi_wstrb[3:0]                   in     Byte strobes
-s_axi_bvalid, s_axi_bready         out/in Write response handshake
-s_axi_bresp[1:0]                   out    Write response
-s_axi_arvalid, s_axi_arready       in/out Read address handshake
-s_axi_araddr[15:0]                 in     Read byte address
-s_axi_rvalid, s_axi_rready         out/in Read data handshake
-s_axi_rdata[31:0]                  out    Read data
-s_axi_rresp[1:0]                   out    Read response
-irq                                out    Interrupt, active high level
-=================================  =====  ===============================
+=================================  ======  ===============================
+Signal                             Dir     Description
+=================================  ======  ===============================
+s_axi_awvalid, s_axi_awready       in/out  Write address handshake
+s_axi_awaddr[15:0]                 in      Write byte address
+s_axi_wvalid, s_axi_wready         in/out  Write data handshake
+s_axi_wdata[31:0]                  in      Write data
+s_axi_wstrb[3:0]                   in      Byte strobes
+s_axi_bvalid, s_axi_bready         out/in  Write response handshake
+s_axi_bresp[1:0]                   out     Write response
+s_axi_arvalid, s_axi_arready       in/out  Read address handshake
+s_axi_araddr[15:0]                 in      Read byte address
+s_axi_rvalid, s_axi_rready         out/in  Read data handshake
+s_axi_rdata[31:0]                  out     Read data
+s_axi_rresp[1:0]                   out     Read response
+irq                                out     Interrupt, active high level
+=================================  ======  ===============================
 
 Address bits 1:0 are ignored. A write with some strobes low changes only the
 bytes whose strobes are high. Reads and writes of unmapped addresses give
@@ -224,8 +225,9 @@ Offset   Name          Type  Reset        Fields
                                           [6] BIST running; [7] core in reset
 0x0024   IRQ_STATUS    W1C   0            [0] candidate done; [1] BIST done; [2] BIST refused
 0x0028   IRQ_ENABLE    RW    0            [2:0] enables of the IRQ_STATUS bits
-0x002C   CAND_COUNT    RO    0            Timing results given since the last core reset
-0x0030   LAST_TIM      RO    0            tim_data of the last timing result
+0x002C   CAND_COUNT    RO    0            Timing results given since the later of the last
+                                          core reset and the last AXI reset
+0x0030   LAST_TIM      RO    0            tim_data of the last timing result given
 0x0040   BIST_CTRL     WO    0            [0] write 1 to request memory BIST
 0x0044   BIST_STATUS   RO    0            [0] running; [1] last request refused;
                                           [31:8] fail bits, partition p at [8+3p+2:8+3p]
@@ -270,14 +272,16 @@ Case                                            Outcome
 AXI write and read of one register together     The write is performed first and the read returns the new value
 Window read during a search                     Served within 64 cycles, search timing unchanged
 Window read across a core reset                 SLVERR, rdata = 0
-BIST request while a candidate, a queued seed,  Refused: BIST_STATUS[1] and IRQ_STATUS[2] set,
-a grid, or a partly received occasion is        nothing else changes
-present in any partition
+BIST request while the block is not idle        Refused: BIST_STATUS[1] and IRQ_STATUS[2] set,
+                                                nothing else changes (section 5.4)
 BIST request while BIST runs                    Ignored
 Seed with the queue full                        Waits, seed_ready low
 Pilot beat with both grids full                 Waits, pil_ready low
 Pilot beat or seed during BIST                  Waits, pil_ready and seed_ready low
 Event and W1C clear of one IRQ bit together     The bit stays set
+Core reset before a result reaches tim_valid    The result is aborted with no tim beat. IRQ_STATUS[0]
+                                                is not set, LAST_TIM keeps its value and CAND_COUNT
+                                                does not count it
 ==============================================  ===================================================
 
 5.4 Memory BIST

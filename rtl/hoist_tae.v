@@ -524,6 +524,47 @@ module hoist_tae (
         .read_data  (window_data)
     );
 
+    // ------------------------------------------------------------------------
+    // Timing result as given at the east pins
+    // ------------------------------------------------------------------------
+
+    // The candidate event and LAST_TIM follow tim_valid and tim_data after the
+    // port enable, so a result that a core reset stops in u_tim_spine is not
+    // reported. The port enable falls without a clock edge, so it is taken
+    // through two plain stages and the valid is delayed to match. The data is
+    // held until the next result, because the reset clears the east pipeline
+    // before the AXI domain loads LAST_TIM.
+    reg  [1:0]  tim_port_open;
+    reg  [1:0]  tim_pin_valid;
+    reg  [31:0] tim_pin_data;
+
+    wire        tim_given;
+    wire        tim_data_clk;
+
+    always @(posedge core_clk) begin
+        tim_port_open <= {tim_port_open[0], core_port_enable};
+    end
+
+    always @(posedge core_clk) begin
+        if (!core_reset_n)
+            tim_pin_valid <= 2'd0;
+        else
+            tim_pin_valid <= {tim_pin_valid[0], tim_valid_east};
+    end
+
+    assign tim_given = tim_pin_valid[1] & tim_port_open[1];
+
+    tae_clock_gate u_tim_data_gate (
+        .clk       (core_clk),
+        .enable    (tim_valid_east),
+        .scan_en   (scan_en),
+        .gated_clk (tim_data_clk)
+    );
+
+    always @(posedge tim_data_clk) begin
+        tim_pin_data <= tim_data;
+    end
+
     // Candidate event, held two cycles for the AXI domain
     reg [1:0] tim_event_hold;
 
@@ -531,7 +572,7 @@ module hoist_tae (
         if (!core_reset_n)
             tim_event_hold <= 2'd0;
         else
-            tim_event_hold <= {tim_event_hold[0], tim_valid_q};
+            tim_event_hold <= {tim_event_hold[0], tim_given};
     end
 
     // ------------------------------------------------------------------------
@@ -578,7 +619,7 @@ module hoist_tae (
         .queue_count       (queue_occupancy),
         .bist_running      (bist_active),
         .tim_event         (|tim_event_hold),
-        .tim_data          (tim_data_q),
+        .tim_data          (tim_pin_data),
         .bist_request      (bist_request),
         .bist_answer_event (bist_answer_event),
         .bist_answer_code  (bist_answer_code),

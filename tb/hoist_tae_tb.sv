@@ -35,6 +35,10 @@ module hoist_tae_tb;
   localparam int SEARCH_PASSES  = 32;
   localparam int MIN_PASS       = 10;
   localparam int LOOP_SCHEDULE  = 27;
+  localparam int RESET_CYCLES   = 40;
+  localparam int TIM_STAGES     = 2;
+  localparam int ABORT_FIRST    = -5;
+  localparam int ABORT_LAST     = 3;
 
   localparam logic [15:0] REG_ID          = 16'h0000;
   localparam logic [15:0] REG_OCC_CFG     = 16'h0004;
@@ -719,6 +723,20 @@ module hoist_tae_tb;
     end
   endtask
 
+  // Timing beats at the pins, counted across every epoch
+  int          pin_tims      = 0;
+  logic [31:0] pin_tim_data  = '0;
+
+  task automatic watch_tim_pins();
+    forever begin
+      @(posedge core_clk);
+      if (tim_valid) begin
+        pin_tims++;
+        pin_tim_data = tim_data;
+      end
+    end
+  endtask
+
   // ==========================================================================
   // AXI4-Lite master
   // ==========================================================================
@@ -1019,6 +1037,35 @@ module hoist_tae_tb;
     wait_results();
   endtask
 
+  // Core reset of at least RESET_CYCLES, with a case loaded during it unless
+  // the name is empty. The pin is released a quarter period into a cycle of
+  // the given parity, so the core and axi_clk repeat one schedule from every
+  // release of that parity.
+  task automatic restart_core(input string name, input int parity, output int release_cycle);
+    int start;
+    @(posedge core_clk);
+    #(0.25 * period_ns);
+    if (!core_rst_cut) begin
+      core_rst_cut = 1'b1;
+      traffic_start = NEVER;
+      traffic_epoch++;
+      #(0.1 * period_ns);
+      check_core_outputs_low("just after core_rst_n fell");
+      fork
+        watch_core_reset();
+      join_none
+    end
+    start = core_cycle;
+    if (name.len() > 0)
+      begin_case(name);
+    do begin
+      @(posedge core_clk);
+      #(0.25 * period_ns);
+    end while (core_cycle - start < RESET_CYCLES || core_cycle % 2 != parity);
+    core_rst_cut = 1'b0;
+    release_cycle = core_cycle;
+  endtask
+
   // BIST_STATUS until bit 0 rises; the request may take a few cycles to reach the core
   task automatic wait_bist_start(output logic [31:0] status);
     for (int poll = 0; poll < 16; poll++) begin
@@ -1307,6 +1354,123 @@ module hoist_tae_tb;
     end
   endtask
 
+  // Core reset in every cycle around the second result of case short
+  // Offset 0 is the cycle in which the result leaves the sequencer, TIM_STAGES
+  // cycles before it is at the tim_valid pin. The sweep starts while a reset
+  // asserted earlier is still in the synchronizer and the sequencer still
+  // runs, and ends in the cycle after the pin. IRQ_STATUS, CAND_COUNT and
+  // LAST_TIM must agree with the beats that the pins gave, for both phases of
+  // axi_clk.
+  task automatic test_tim_abort();
+    int          release_cycle;
+    int          first_offset [2];
+    int          second_offset [2];
+    int          abort_cycle;
+    int          beats_before;
+    int          trials;
+    int          failed_trials;
+    int          failures_before;
+    bit          given;
+    logic [31:0] last_before;
+    logic [31:0] expected_last;
+    logic [31:0] irq_status;
+    logic [31:0] cand_count;
+    logic [31:0] last_tim;
+    string       trial;
+
+    fork
+      watch_tim_pins();
+    join_none
+    trials = 0;
+    failed_trials = 0;
+
+    for (int parity = 0; parity < 2; parity++) begin
+
+      // Undisturbed schedule from a release of this parity
+      restart_core("short", parity, release_cycle);
+      open_traffic(1'b0);
+      wait_tims(2);
+      first_offset[parity] = tim_cycle[0] - release_cycle;
+      second_offset[parity] = tim_cycle[1] - release_cycle;
+      note($sformatf("tim_abort parity %0d: tim 0 and 1 at %0d and %0d cycles after the release",
+                     parity, first_offset[parity], second_offset[parity]));
+
+      for (int offset = ABORT_FIRST; offset <= ABORT_LAST; offset++) begin
+        trial = $sformatf("core reset at offset %0d (pin at %0d), parity %0d", offset, TIM_STAGES, parity);
+        failures_before = fail_count;
+        restart_core("short", parity, release_cycle);
+        open_traffic(1'b0);
+        abort_cycle = release_cycle + second_offset[parity] - TIM_STAGES + offset;
+
+        // Known register values from tim 0
+        wait_tims(1);
+        if (tim_cycle[0] - release_cycle != first_offset[parity])
+          fail($sformatf("%s: tim 0 came %0d cycles after the release, %0d in the undisturbed run",
+                         trial, tim_cycle[0] - release_cycle, first_offset[parity]));
+        wait_cycles(16);
+        reg_write(REG_IRQ_STATUS, 32'h1);
+        reg_expect(REG_IRQ_STATUS, 32'h0, {trial, ", IRQ_STATUS cleared after tim 0"});
+        reg_expect(REG_CAND_COUNT, 32'h1, {trial, ", CAND_COUNT after tim 0"});
+        reg_read(REG_LAST_TIM, last_before);
+        if (last_before !== case_tims[0])
+          fail($sformatf("%s: LAST_TIM %08h after tim 0, expected %08h", trial, last_before, case_tims[0]));
+        if (core_cycle >= abort_cycle - 1)
+          fail($sformatf("%s: registers read until cycle %0d, after the reset cycle %0d", trial, core_cycle, abort_cycle));
+
+        // Reset in the chosen cycle
+        beats_before = pin_tims;
+        do begin
+          @(posedge core_clk);
+          #(0.25 * period_ns);
+        end while (core_cycle < abort_cycle);
+        core_rst_cut = 1'b1;
+        traffic_start = NEVER;
+        traffic_epoch++;
+        #(0.1 * period_ns);
+        check_core_outputs_low({trial, ", just after core_rst_n fell"});
+        fork
+          watch_core_reset();
+        join_none
+
+        // Registers against the pins, read once the core is out of reset
+        restart_core("", parity, release_cycle);
+        wait_cycles(READY_CYCLES);
+        given = (pin_tims != beats_before);
+        if (given != (offset > TIM_STAGES))
+          fail($sformatf("%s: tim beat %s, tim_valid is forced low from the cycle in which the reset asserts",
+                         trial, given ? "given" : "not given"));
+        expected_last = given ? pin_tim_data : last_before;
+        reg_read(REG_IRQ_STATUS, irq_status);
+        reg_read(REG_CAND_COUNT, cand_count);
+        reg_read(REG_LAST_TIM, last_tim);
+        if (irq_status !== {31'd0, given})
+          fail($sformatf("%s, tim beat %s: IRQ_STATUS %08h, expected %08h",
+                         trial, given ? "given" : "not given", irq_status, {31'd0, given}));
+        if (cand_count !== 32'd0)
+          fail($sformatf("%s, tim beat %s: CAND_COUNT %0d after the reset, expected 0",
+                         trial, given ? "given" : "not given", cand_count));
+        if (last_tim !== expected_last)
+          fail($sformatf("%s, tim beat %s: LAST_TIM %08h, expected %08h",
+                         trial, given ? "given" : "not given", last_tim, expected_last));
+        note($sformatf("tim_abort offset %2d parity %0d: %s, IRQ_STATUS %08h, CAND_COUNT %0d, LAST_TIM %08h (before %08h), %s",
+                       offset, parity, given ? "beat given" : "no beat", irq_status, cand_count, last_tim,
+                       last_before, fail_count != failures_before ? "MISMATCH" : "agrees"));
+        trials++;
+        if (fail_count != failures_before)
+          failed_trials++;
+      end
+    end
+    note($sformatf("tim_abort: %0d of %0d trials disagree with the pins", failed_trials, trials));
+
+    // Nothing of the aborted candidates is left for the next run
+    restart_core("short", 0, release_cycle);
+    open_traffic(1'b0);
+    wait_results();
+    reg_expect(REG_CAND_COUNT, n_tims, "CAND_COUNT after the reset sweep and case short");
+    reg_expect(REG_LAST_TIM, case_tims[n_tims - 1], "LAST_TIM after the reset sweep and case short");
+    reg_expect(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS after the reset sweep and case short");
+  endtask
+
   // Core reset pulse in mid-derotation, then case long with its first pilots ahead of the seeds
   task automatic test_reset_pulse();
     logic [31:0] status;
@@ -1407,6 +1571,7 @@ module hoist_tae_tb;
   // AXI reset during the last occasion
   task automatic test_axi_reset();
     int          reset_cycle;
+    int          release_cycle;
     int          reset_axi_edge;
     int          edges;
     logic [31:0] data;
@@ -1465,6 +1630,28 @@ module hoist_tae_tb;
       fail($sformatf("read done %0d axi_clk edges after a short AXI reset pulse, the reset lasts at least 16", edges));
     if (response !== OKAY || data !== OCC_CFG_RESET)
       fail($sformatf("read after a short AXI reset pulse: OCC_CFG %08h rresp %0d", data, response));
+
+    // CAND_COUNT restarts with an AXI reset alone
+    restart_core("short", 0, release_cycle);
+    open_traffic(1'b0);
+    seed_limit = n_seeds - 1;
+    while (ests_seen < (n_tims - 1) * n_re)
+      @(posedge core_clk);
+    wait_cycles(16);
+    reg_expect(REG_CAND_COUNT, n_tims - 1, "CAND_COUNT with the last seed of case short held back");
+    @(posedge core_clk);
+    #(0.25 * period_ns);
+    axi_rst_cut = 1'b1;
+    wait_cycles(RESET_CYCLES);
+    axi_rst_cut = 1'b0;
+    reg_expect(REG_CAND_COUNT, 32'h0, "CAND_COUNT after an AXI reset alone");
+    if (tims_seen != n_tims - 1)
+      fail($sformatf("%0d results before the last seed was sent, expected %0d", tims_seen, n_tims - 1));
+    seed_limit = n_seeds;
+    wait_results();
+    reg_expect(REG_CAND_COUNT, 32'h1, "CAND_COUNT after one result since the AXI reset");
+    reg_expect(REG_LAST_TIM, case_tims[n_tims - 1], "LAST_TIM after one result since the AXI reset");
+    reg_expect(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS after one result since the AXI reset");
   endtask
 
   // Pilot and seed ready, watched from traffic start
@@ -1889,7 +2076,11 @@ module hoist_tae_tb;
       "short":        test_short();
       "queue":        test_queue();
       "backpressure": test_backpressure();
-      "core_reset":   test_core_reset();
+      "core_reset":   begin
+                        test_core_reset();
+                        test_tim_abort();
+                      end
+      "tim_abort":    test_tim_abort();
       "reset_pulse":  test_reset_pulse();
       "axi_reset":    test_axi_reset();
       "bist":         test_bist();

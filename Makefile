@@ -27,9 +27,11 @@ help:
 	@echo "partition: part-synth part-floorplan part-place part-cts part-abstract"
 	@echo "           part-cells part-timing part-image part-clean"
 	@echo "top:       top-synth top-floorplan top-place top-cts top-route top-final"
-	@echo "checks:    flat-timing slvt-share channel-widths ir-total ir-maps part-scan-sim top-scan-sim"
+	@echo "checks:    flat-timing slvt-share channel-widths ir-total ir-maps hot-spots partition-feeds"
+	@echo "           part-scan-sim top-scan-sim"
 	@echo "sign-off:  signoff (every level to GDS, sign-off and the checks above)"
-	@echo "hand-off:  handoff (GDS, LEF, Liberty, netlist, SPEF, SDC and database of both levels)"
+	@echo "hand-off:  handoff (GDS, LEF, Liberty, netlist, SPEF, SDC and database of both levels),"
+	@echo "           handoff-spef handoff-spef-timing (the top's parasitics against sign-off's)"
 
 include flow/tae_partition/rules.mk
 include flow/hoist_tae/rules.mk

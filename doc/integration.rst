@@ -227,21 +227,24 @@ virus power itself, where the shares are 2.0% and 0.4%. The figures start
 at the bump pads, so the drop in the bumps, the package and the board is
 the chip's. The measured drops are shown in the following table.
 
-==============================================  ========  ==========================  ===============
-Figure                                          Limit     Measured                    Run
-==============================================  ========  ==========================  ===============
-Partition, virus power                          0.4%      0.321% (2.25 mV)            P17
-Top, virus power                                2.0%      1.28%                       B03, sign-off
-Both levels, 1.25 times virus power, VDD        3%        1.55% at u_part0            B03, ir-total
-Both levels, 1.25 times virus power, VSS        3%        1.62% at u_part7            B03, ir-total
-==============================================  ========  ==========================  ===============
+================================================  ========  ==============================  ===============
+Figure                                            Limit     Measured                        Run
+================================================  ========  ==============================  ===============
+Partition, virus power                            0.4%      0.321% (2.25 mV)                B03, sign-off
+Top, virus power                                  2.0%      1.28%                           B03, sign-off
+Both levels, 1.25 times, VDD, lumped / spread     3%        1.99% u_part1 / 1.55% u_part0    B03, ir-total
+Both levels, 1.25 times, VSS, lumped / spread     3%        1.97% u_part5 / 1.62% u_part7    B03, ir-total
+================================================  ========  ==============================  ===============
 
-In the totals of both levels the top's share is its worst drop over each
-partition's strap connections, with the partition's power spread over them
-evenly or as its own run draws it, whichever is worse. The worst points lie
-at the die's corners. The figures rest on the estimated SRAM power, so they
-are estimates. Each instance's figure is given in section 6.1 of the design
-specification.
+The totals of both levels are given in two models, and the worse one is
+judged. The lumped total adds sign-off's drop at the partition's single node
+in the top's map to the partition's own worst drop. The spread total takes
+instead the top's worst drop over the partition's strap connections, with
+the partition's power spread over them evenly or as its own run draws it.
+The lumped total is the worse for the partitions beside the centre channel,
+and the spread total at the die's corners. The figures rest on the
+estimated SRAM power, so they are estimates. Each instance's figure and the
+hot spots are given in sections 6.1 and 6.3 of the design specification.
 
 7. Test mode and scan chains
 ============================
@@ -330,7 +333,7 @@ Liberty. ``make handoff`` ran on the build of run B03 (commit 4959f78)
 and wrote the 13 files of each level in 4 minutes. The partition's
 parasitics came from its release sign-off, and the top's were extracted by
 ``make handoff``, since the top's release sign-off had not yet written its
-own; they were not compared with sign-off's. The views of
+own. Section 9.1 compares them with sign-off's. The views of
 each level are listed in the following table.
 
 =================================  ===================================================
@@ -365,8 +368,24 @@ GDS holds them as empty cells.
 Each Liberty file is written in an OpenROAD session of its own, because with
 several corners loaded every view takes the slow corner's arcs. It is
 written from the routed database with that corner's SPEF, with propagated
-clocks and without port drivers, since a driver on the clock port would be
-counted into every arc and hide hold misses at the level above. The
+clocks and without port drivers or loads. A driver on the clock port would
+be counted into every arc and hide hold misses at the level above. The
+SDC's port load of 10 fF, once the SDC's own timing has reduced it into the
+output nets' parasitics, stays in every clock-to-output arc. In the
+hand-off of run B03 it made the partition's arcs 22 to 38 ps slower at SS
+(12 to 19 ps at FF) than the views that the top was signed off with, which
+made setup pessimistic and hold optimistic on paths launched in a
+partition. The load is now kept out of the session, and with it the
+hand-off's arcs equal the views' (checked on run B03's database at SS and
+FF).
+
+The models have a limit that the top inherits: write_timing_model leaves
+out the derates and measures from ideal clock edges. The top derates the
+clock-to-output arcs again but cannot derate a setup or hold arc, so its
+sign-off on the views was 25 to 69 ps optimistic at SS on the worst paths
+into the partitions (run B03). Every such path passes in flat timing, whose
+tightest is 19.4 ps of FF hold into u_part6. Integration should time the
+partitions' boundary paths flat, or add that margin. The
 functional constraints are read as sign-off reads them, with test_mode and
 scan_en held at 0, so these two pins carry no arcs in the model.
 
@@ -374,8 +393,10 @@ The SPEF of a corner is sign-off's own extraction where that is newer than
 the routed database. Otherwise it is extracted in the session with the
 kit's rules and the via resistances of the kit's RC settings, which gives
 the same parasitics as sign-off. The kit has one set of extraction rules,
-so the three files of a level hold the same parasitics. The netlist is flat
-and many of its names hold a slash, so the SPEF names | as its divider.
+so the three files of a level hold the same parasitics. The netlists are
+flat and many of their names hold a slash. Where a SPEF leaves such a slash
+bare, as the partition's does, its header names | as the divider. The top's
+files of run B03 escape every slash and keep /.
 Before a model is written, every driver that has a load must be annotated
 in full. Only the clock tree builder's dummy loads and unread inputs are
 left without parasitics, and the manifest counts them.
@@ -386,3 +407,70 @@ scan_en free only in the project's own flow, which sets a variable for it,
 and every other reader holds it at 0. ``make handoff`` stops with an error
 on any missing input, and ends by listing every file with its size, failing
 if one is missing or empty.
+
+9.1 Parasitics against sign-off
+-------------------------------
+
+After it has written the views, ``make handoff`` compares each of the top's
+three SPEF files net by net with the top's sign-off SPEF of the same corner
+(SS, FF or TT), as ``make handoff-spef``. The comparison fails if either
+file is missing or cannot be read to its end, if a net is in one file only,
+or if a net's total capacitance or resistance differs by more than its
+bound. It needs sign-off's files, so the top's sign-off must have run before
+``make handoff``. Where the hand-off copied sign-off's file, the comparison
+confirms the copy, and where the routed database has changed since
+sign-off, it fails on every net that the change reached.
+
+A net must match within 0.01% of its sign-off capacitance or 1 aF, whichever
+is larger, and within 0.01% of its resistance or 0.01 ohm. No net may be in
+one file only, because the timer takes a net without parasitics to have no
+wire. Both files are extractions of one database with the same rules, and
+equal extractions print equal digits, so the bound is set by the thinnest
+slack rather than by rounding. The worst hold path at FF has 0.7 ps of slack
+on 303.8 ps of arrival and 303.1 ps of required time (run B03). Were every
+net on it 0.01% off in both capacitance and resistance, its slack would
+move by no more than about 0.12 ps. The floor of 1 aF moves a stage of the
+weakest inverter (INVx1) by under 0.01 ps at SS.
+
+The comparison was run on the files of run B03, the clean make signoff of
+commit 4959f78, and its figures are given in the following table. The two
+files of a corner differ only in their date line, and the three corners
+gave the same figures.
+
+=====================================================  ===================  =================
+Figure                                                 Bound                Measured, B03
+=====================================================  ===================  =================
+Nets in sign-off's file and in the hand-off's          --                   35,493 and 35,493
+Nets in one file only                                  0                    0
+Total capacitance of each file                         --                   135.558 pF
+Total resistance of each file                          --                   22.973 Mohm
+Capacitance difference, median and 99th percentile     --                   0 and 0
+Capacitance difference, worst net                      0.01% or 1 aF        0
+Resistance difference, median and 99th percentile      --                   0 and 0
+Resistance difference, worst net                       0.01% or 0.01 ohm    0
+=====================================================  ===================  =================
+
+The worst slacks of the functional mode with each file are shown in the
+following table (``make handoff-spef-timing``). Each run read the
+libraries, partition views, routed database and constraints of the top's
+sign-off at that corner, and only the SPEF was changed. With sign-off's
+file every figure equals sign-off's own, and the five worst endpoints of
+every path group are the same with both files, at equal slack.
+
+======  =====  ===========  ===========  ==========  ==============================================================
+Corner  Check  Sign-off     Hand-off     Difference  Worst endpoint
+======  =====  ===========  ===========  ==========  ==============================================================
+SS      setup  29.968 ps    29.968 ps    0           pilot[2].u_credit/u_beat_gate/u_icg/ENA
+SS      hold   13.168 ps    13.168 ps    0           pilot[7].u_beat_spine/chain.stage_reg[1].data[82]$_DFF_P_/D
+FF      setup  181.697 ps   181.697 ps   0           seed_ready (output)
+FF      hold   0.723 ps     0.723 ps     0           estimate[1].u_est_spine/chain.stage_reg[1].data[73]$_DFF_P_/D
+======  =====  ===========  ===========  ==========  ==============================================================
+
+The comparison shows that the hand-off repeats sign-off's extraction, not
+that the extraction suits each corner. Both extract with the kit's only
+model, so the SS, FF and TT files hold the same parasitics under three
+names, and no file has corner-specific RC. The top's files hold its own
+wires up to the partitions' pins. The wires inside each partition lie in
+the partition's views, which this comparison does not cover, and the timing
+runs read the partition views that sign-off reads
+(``build/tae_partition/views/``), not the partition's hand-off Liberty.

@@ -90,14 +90,19 @@ if {[llength $missing] > 0} {
 # The port budgets count from the built tree.
 set ::clock_tree_built 1
 
-# The model is written without port drivers, because write_timing_model
+# The model is written without port drivers or loads. write_timing_model
 # counts the clock port's driver into every arc and so hides hold misses at
-# the level above.
+# the level above, and a port load that the SDC's own timing has reduced into
+# an output's parasitics stays in that output's arcs (22 to 38 ps at SS).
 rename ::set_driving_cell ::handoff_set_driving_cell
+rename ::set_load ::handoff_set_load
 proc ::set_driving_cell {args} {}
+proc ::set_load {args} {}
 read_sdc $::env(HANDOFF_SDC)
 rename ::set_driving_cell {}
+rename ::set_load {}
 rename ::handoff_set_driving_cell ::set_driving_cell
+rename ::handoff_set_load ::set_load
 
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]

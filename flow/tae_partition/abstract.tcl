@@ -21,13 +21,19 @@ if {[file exists $::env(RESULTS_DIR)/4_1_cts.odb] && ![string match {[123]_*} $s
   set ::clock_tree_built 1
 }
 
-# The view is written without port drivers, because write_timing_model counts
-# the clock port's driver into every arc and so hides hold misses at the top.
+# The view is written without port drivers or loads. write_timing_model
+# counts the clock port's driver into every arc and so hides hold misses at
+# the top, and a port load that timing has reduced into an output's
+# parasitics stays in that output's arcs.
 rename ::set_driving_cell ::sdc_set_driving_cell
+rename ::set_load ::sdc_set_load
 proc ::set_driving_cell {args} {}
+proc ::set_load {args} {}
 read_sdc $::env(PART_SDC)
 rename ::set_driving_cell {}
+rename ::set_load {}
 rename ::sdc_set_driving_cell ::set_driving_cell
+rename ::sdc_set_load ::set_load
 
 # A routed stage has its extracted parasitics, an earlier one an estimate.
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {

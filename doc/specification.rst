@@ -507,25 +507,47 @@ because the SRAM models carry no power.
 6.1 Measured drop
 -----------------
 
-The drops at 1.25 times the virus power are shown in the following table,
-in percent of the 0.70 V supply (make ir-total). Each partition's figure
-adds the top's worst drop over its strap connections to the partition's
-own worst drop. Every figure rests on the estimated SRAM power (section
-6.2) and is therefore an estimate.
+Two models give the drop of both levels at 1.25 times the virus power (make
+ir-total). Sign-off's maps hold each SRAM of the partition, and each
+partition of the top, as one lumped node that draws its whole current at one
+point. The lumped total adds the top's drop at a partition's node to the
+partition's own worst drop. The spread model draws each partition's current
+over its strap connections, evenly and as the partition's own run drew it
+from its feed points, and adds the worse of the two to the partition's own
+worst drop. The larger of the two totals is judged against the limit. The
+drops of run B03 (release 1.1) are shown in the following table, in percent
+of the 0.70 V supply. Every figure rests on the estimated SRAM power
+(section 6.2) and is therefore an estimate.
 
-=========================  ========  ========  ==============
-Where                      VDD       VSS       Run
-=========================  ========  ========  ==============
-Top grid, spine alone      0.767%    0.893%    T06, P17
-u_part0, both levels       1.756%    1.387%    T06, P17
-u_part1, both levels       1.286%    1.410%    T06, P17
-u_part2, both levels       1.268%    1.403%    T06, P17
-u_part3, both levels       1.605%    1.372%    T06, P17
-u_part4, both levels       1.341%    1.694%    T06, P17
-u_part5, both levels       1.298%    1.347%    T06, P17
-u_part6, both levels       1.277%    1.289%    T06, P17
-u_part7, both levels       1.354%    1.863%    T06, P17
-=========================  ========  ========  ==============
+=========================  ==============  ==============  ==============  ==============
+Where                      Spread, VDD     Spread, VSS     Lumped, VDD     Lumped, VSS
+=========================  ==============  ==============  ==============  ==============
+Top grid, spine alone      0.896%          0.884%          0.896%          0.884%
+u_part0, both levels       1.548%          1.255%          1.206%          1.754%
+u_part1, both levels       1.194%          1.309%          1.986%          1.944%
+u_part2, both levels       1.172%          1.281%          1.927%          1.715%
+u_part3, both levels       1.479%          1.251%          0.943%          1.719%
+u_part4, both levels       1.237%          1.563%          1.431%          1.609%
+u_part5, both levels       1.228%          1.214%          1.910%          1.973%
+u_part6, both levels       1.207%          1.203%          1.860%          1.759%
+u_part7, both levels       1.235%          1.616%          1.226%          1.560%
+=========================  ==============  ==============  ==============  ==============
+
+The lumped model is the worse one for six of the eight partitions, because
+each partition's 39.8 mW is drawn at one node. The spread model is worse at
+the die's corners (u_part0, u_part3 and u_part7), where the strap
+connections farthest from the bump pads lie. Sign-off's own figures at the
+virus power are 1.28% for the top (u_part1) and 0.321% for the partition
+(the profile SRAM).
+
+The partition's sign-off feeds it at one point every 10.8 um along each M6
+strap. The top's M7 straps land a via every 2.7 um, at one phase for each
+column of partitions (u_part0 and u_part4, u_part1 and u_part5, and so on).
+The sign-off points lie up to 1.56 um along the strap from the nearest via,
+so they are a sparser set rather than a subset of any instance's. make
+partition-feeds runs the partition's sign-off on each phase's vias as built
+and fails if any gives a larger drop. On run B03 the four phases gave 1.48
+to 1.62 mV against 2.18 mV (VDD) and 2.25 mV (VSS) at the configured points.
 
 6.2 Virus workload
 ------------------
@@ -542,19 +564,68 @@ are sign-off's at the typical corner.
 ============================================  ================  ======
 Figure                                        Value             Run
 ============================================  ================  ======
-Workload length                               109.1 us          P17
-Toggle rate of the lanes' cell outputs        0.35 per cycle    P17
-Toggle rate of the lanes' flops               0.33 per cycle    P17
-Toggle rate of every partition cell output    0.25 per cycle    P17
-Partition power                               39.78 mW          P17
-Partition SRAM power (estimate)               21.47 mW          P17
-Partition clock power                         3.47 mW           P17
-Top power, partitions excluded                5.98 mW           T06
-Design power, eight partitions and top        324.24 mW         T06
+Workload length                               109.1 us          B03
+Toggle rate of the lanes' cell outputs        0.35 per cycle    B03
+Toggle rate of the lanes' flops               0.33 per cycle    B03
+Toggle rate of every partition cell output    0.25 per cycle    B03
+Partition power                               39.78 mW          B03
+Partition SRAM power (estimate)               21.47 mW          B03
+Partition clock power                         3.47 mW           B03
+Top power, partitions excluded                6.09 mW           B03
+Design power, eight partitions and top        324.36 mW         B03
 ============================================  ================  ======
 
 The SRAM figure is sign-off's macro power, which holds the 13 mW stated
 above, so every drop that rests on it is an estimate.
+
+6.3 Hot spots
+-------------
+
+A hot spot is a point of either level's map whose drop at 1.25 times the
+virus power is above 75% of its level's share (1.875% at the top, 0.375% in
+the partition, and 2.25% for the total of both levels), or a standard cell
+that stands more than 25% of its level's share (0.625% at the top, 0.125%
+in the partition, at 1.25 times) above the median of the nodes within
+10 um. The threshold keeps a quarter of each share as margin for the
+estimated SRAM power and the workload. A local rise larger than that margin
+would cross the threshold if its cause sat at the worst place of the field,
+so it is treated as a hot spot wherever it lies. The radius is about two
+strap pitches of the partition's M5 and M6 grid (5.4 um), over which the
+grid smooths the field. Lumped nodes (each SRAM in the partition's map, each
+partition in the top's) always stand out from the cells around them, so
+they are judged by the threshold alone. The rule is applied to sign-off's
+maps of both levels and to both totals of make ir-total (section 6.1) by
+make hot-spots.
+
+The hot spots of release 1.1 (run B03) are listed in the following table
+with their causes. Drops are at the virus power, as sign-off measures them.
+
+====================================  ====  =========  =======  =========================================
+Place                                 Rail  Clause     Drop     Cause
+====================================  ====  =========  =======  =========================================
+u_profile/u_ram                       VSS   threshold  2.25 mV  lumped SRAM node, 5.8 mW over 55 M4 rails
+                                                                with M5 straps every 2.7 um
+u_profile/u_ram                       VDD   threshold  2.18 mV  as above
+u_grid1_u_ram_clk_buffer              VSS   peak       1.51 mV  SRAM clock buffer at a rail end beside
+                                                                u_grid1, fed from one side
+u_grid1_u_ram_clk_buffer              VDD   peak       1.17 mV  as above
+u_profile_u_ram_clk_buffer            VSS   peak       0.93 mV  SRAM clock buffer beside u_profile
+clkbuf_leaf_7_core_clk_regs           VSS   peak       1.35 mV  BUFx12 leaf buffer between two M5 straps,
+                                                                its current on the M1 and M2 rails
+clkbuf_leaf_35_core_clk_regs          VSS   peak       1.20 mV  as above
+clkbuf_5_14__f_core_clk_regs          VDD   peak       1.21 mV  as above
+clkbuf_leaf_81_core_clk_regs          VDD   peak       1.16 mV  as above
+clkbuf_4_14__f_u_grid_read/word0_clk  VDD   peak       0.93 mV  as above
+====================================  ====  =========  =======  =========================================
+
+No point of the top's map is a hot spot. Its worst node is u_part1 at 1.60%
+(VDD, lumped), and its highest local rise is 2.3 mV at core_clk_column_1,
+66% of the bar. The spine centre (274.2, 155.8) holds 188 clock cells
+(0.64 mW) and 591 registers within 20 um, whose worst drop is 3.56 mV
+(0.64%) and whose highest rise is 1.70 mV, so its clock buffers are not
+spread. The die's corners, where the spread model's worst strap connections
+lie, reach 1.62% for the total against 2.25%. Neither total of both levels
+has a hot spot.
 
 7. Targets
 ==========

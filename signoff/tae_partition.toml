@@ -76,9 +76,11 @@ reason = "scan flops are swapped in and stitched after synthesis"
 # Power
 # ------------------------------------------------------------------------------
 
-# The top's M7 straps (0.544 um, pitch 10.8 um) cross the partition's M6
-# straps, and only those crossings feed it. The points assume the partition's
-# origin on the top's M7 pitch; another phase moves them, not their density.
+# Feed points on the M6 straps, one every 10.8 um along each. The top's M7
+# straps (0.544 um wide, 2.7 um apart) land a via every 2.7 um, at a phase
+# that differs between the four columns of partitions, so these points are a
+# sparser set than any instance gets. make partition-feeds runs this sign-off
+# on each instance's vias as built, and fails if any gives a larger drop.
 [power]
 workload = "test=virus"
 sources.VDD = [

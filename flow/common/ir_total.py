@@ -533,8 +533,10 @@ def total(args):
         "Node is the top's drop at the partition's single node in the sign-off map.",
         "Even and Weighted are the own analysis's worst over the partition's strap",
         "connections, with the partition's power drawn over them evenly, or as its",
-        "own sign-off run drew it from its feed points. The larger adds to the",
-        "partition's own worst (Part, sign-off). All drops in mV.",
+        "own sign-off run drew it from its feed points. Each model adds the",
+        "partition's own worst (Part, sign-off): Spread takes the larger of Even and",
+        "Weighted, Lumped takes Node. Drops in mV, the two totals in % of the supply",
+        "after scaling, and the worse of them is judged.",
         "",
         "Own analysis against the top's sign-off map, same loads and feed points",
         f"{'Rail':<5} {'Rows':>7} {'Worst difference mV':>20}  At",
@@ -568,25 +570,34 @@ def total(args):
 
     lines.append("")
     lines.append(f"{'Rail':<5} {'Where':<8} {'Straps':>6} {'Node':>7} {'Even':>7} {'Weighted':>8} {'Part':>6} "
-                 f"{'Sum':>7} {'Scaled':>7} {'% supply':>8} {'Limit %':>7}  Result  Worst strap")
+                 f"{'Spread %':>8} {'Lumped %':>8} {'Limit %':>7}  Result  Worst strap")
 
     # The partition run holds its feed points at the ideal supply, so the top's
     # drop at the connections adds to the partition's own worst. Static drop is
     # linear in the load current, so the sum scales with power.
+    def percent_of(drop_mv_sum):
+        return 100.0 * args.scale * drop_mv_sum / (1000.0 * supply)
+
     worst = {}
     for rail in RAILS:
-        percents = []
+        percents = {"spread": [], "lumped": []}
         for where, straps, node, even_mv, weighted_mv, top_mv, part_mv, place in results[rail]:
-            summed = top_mv + (part_mv or 0.0)
-            percent = 100.0 * args.scale * summed / (1000.0 * supply)
-            percents.append(percent)
+            spread = percent_of(top_mv + (part_mv or 0.0))
+            lumped = percent_of(node + (part_mv or 0.0))
+            percents["spread"].append((spread, where))
+            percents["lumped"].append((lumped, where))
+            judged = max(spread, lumped)
             cells = ["-" if value is None else f"{value:.3f}" for value in (node, even_mv, weighted_mv, part_mv)]
             lines.append(f"{rail:<5} {where:<8} {straps:>6} {cells[0]:>7} {cells[1]:>7} {cells[2]:>8} {cells[3]:>6} "
-                         f"{summed:7.3f} {args.scale * summed:7.3f} {percent:8.3f} {args.limit:7.2f}  "
-                         f"{'PASS' if percent <= args.limit else 'FAIL':<6}  {place}".rstrip())
-        worst[rail] = max(percents)
-        lines.append(f"{rail:<5} {'worst':<8} {'':>6} {'':>7} {'':>7} {'':>8} {'':>6} {'':>7} {'':>7} "
-                     f"{worst[rail]:8.3f} {args.limit:7.2f}  {'PASS' if worst[rail] <= args.limit else 'FAIL'}")
+                         f"{spread:8.3f} {lumped:8.3f} {args.limit:7.2f}  "
+                         f"{'PASS' if judged <= args.limit else 'FAIL':<6}  {place}".rstrip())
+        spread_worst = max(percents["spread"])
+        lumped_worst = max(percents["lumped"])
+        worst[rail] = max(spread_worst[0], lumped_worst[0])
+        lines.append(f"{rail:<5} {'worst':<8} {'':>6} {'':>7} {'':>7} {'':>8} {'':>6} "
+                     f"{spread_worst[0]:8.3f} {lumped_worst[0]:8.3f} {args.limit:7.2f}  "
+                     f"{'PASS' if worst[rail] <= args.limit else 'FAIL':<6}  "
+                     f"spread {spread_worst[1]}, lumped {lumped_worst[1]}")
         lines.append("")
 
     overall = max(worst.values())

@@ -86,3 +86,52 @@ ir-maps:
 	  { echo "ir-maps needs LEVEL_PART_RUN and LEVEL_TOP_RUN, the names of the runs"; exit 1; }
 	python3 flow/common/ir_maps.py --signoff $(LEVEL_PART_SIGNOFF) --run $(LEVEL_PART_RUN) --out $(LEVEL_IMAGES)
 	python3 flow/common/ir_maps.py --signoff $(LEVEL_TOP_SIGNOFF) --run $(LEVEL_TOP_RUN) --top --out $(LEVEL_IMAGES)
+
+# ------------------------------------------------------------------------------
+# Hot spots
+# ------------------------------------------------------------------------------
+
+# Hot spots of both levels' sign-off maps and of ir-total's rows, with facts
+# on their causes. The ir-total report must come from the same sign-off
+# outputs, or the run stops. HOT_POINTS are further places of the top to
+# survey beside the spine centre, as x,y in um (248,150 is the worst spine
+# cell of the estimate of run T11).
+HOT_WORK   ?= build/hot_spots
+HOT_POINTS ?= 248,150
+
+.PHONY: hot-spots
+hot-spots:
+	rm -rf $(HOT_WORK)
+	mkdir -p $(HOT_WORK)
+	timeout $(LEVEL_TIMEOUT) openroad -python -exit -no_init -threads 1 flow/common/hot_spots.py \
+	  --top $(LEVEL_TOP_SIGNOFF) --partition $(LEVEL_PART_SIGNOFF) --ir-total $(LEVEL_WORK)/ir_total.rpt \
+	  --scale $(LEVEL_IR_SCALE) --limit $(LEVEL_IR_LIMIT) $(addprefix --point ,$(HOT_POINTS)) \
+	  --report $(HOT_WORK)/hot_spots.rpt --table $(HOT_WORK)/hot_spots.tsv > $(HOT_WORK)/hot_spots.log 2>&1; \
+	  status=$$?; grep -v 'swig/python detected a memory leak' $(HOT_WORK)/hot_spots.log; [ $$status -eq 0 ]
+	grep -q '^hot-spots ' $(HOT_WORK)/hot_spots.rpt
+
+# ------------------------------------------------------------------------------
+# Partition feed points
+# ------------------------------------------------------------------------------
+
+# The partition's sign-off feeds it at one point every 10.8 um along its M6
+# straps. The top's M7 at 2.7 um lands a via every 2.7 um, at one phase for
+# each column of partitions. Each set of vias as built is run through the
+# partition's sign-off, which must give no larger drop than the configured
+# points, so that those points stay the conservative case.
+FEEDS_WORK   ?= $(LEVEL_WORK)/partition_feeds
+FEEDS_CONFIG ?= signoff/tae_partition.toml
+
+.PHONY: partition-feeds
+partition-feeds:
+	rm -rf $(FEEDS_WORK)
+	mkdir -p $(FEEDS_WORK)
+	timeout $(LEVEL_TIMEOUT) openroad -python -exit -no_init -threads 1 flow/common/partition_feeds.py sets \
+	  --top-odb $(LEVEL_TOP_SIGNOFF)/layout/final.odb --config $(FEEDS_CONFIG) --out $(FEEDS_WORK) \
+	  > $(FEEDS_WORK)/sets.log 2>&1; status=$$?; cat $(FEEDS_WORK)/sets.log; [ $$status -eq 0 ]
+	for config in $(FEEDS_WORK)/feeds_*.toml; do \
+	  signoff run $$config --only ir --out $${config%.toml} > $${config%.toml}.log 2>&1 & \
+	done; wait
+	python3 flow/common/partition_feeds.py compare --config $(FEEDS_CONFIG) \
+	  --reference $(LEVEL_PART_SIGNOFF)/report.json --out $(FEEDS_WORK)
+	grep -q '^partition-feeds PASS' $(FEEDS_WORK)/compare.rpt

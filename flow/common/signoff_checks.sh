@@ -71,8 +71,14 @@ wait $top_signoff
 top_status=$?
 cat build/signoff/hoist_tae.verdict
 [ "$top_status" -eq 0 ] || failed=$((failed + 1))
+# The feed-point runs take about 20 minutes beside the IR total.
+make --no-print-directory partition-feeds > build/signoff/partition-feeds.log 2>&1 &
+feeds=$!
 own_check ir-total       make --no-print-directory ir-total \
     LEVEL_TOP_SIGNOFF=build/signoff/hoist_tae LEVEL_PART_SIGNOFF=build/signoff/tae_partition
+own_check hot-spots      make --no-print-directory hot-spots
+wait $feeds
+record partition-feeds $? build/signoff/partition-feeds.log
 
 echo "$failed failed" | tee -a "$summary"
 [ "$failed" -eq 0 ]

@@ -62,9 +62,22 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Each SRAM gets its own M5 straps across its M4 supply rails, tied to the M6
 # straps above.
 define_pdn_grid -name sram -voltage_domains CORE -macro -grid_over_boundary \
-  -cells {fakeram_256x128 fakeram_256x64} -halo [list $halo $halo $halo $halo]
+  -cells {fakeram_256x128} -halo [list $halo $halo $halo $halo]
 
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# The profile SRAM draws 60% of a pilot-grid SRAM's power over half as many
+# M4 rails, and its lumped node was the partition's worst drop. A second set
+# of M5 straps halves the strap pitch over it. They start half a pitch east
+# of the first set, which keeps them clear of its pins on the west edge.
+define_pdn_grid -name profile -voltage_domains CORE -macro -grid_over_boundary \
+  -cells {fakeram_256x64} -halo [list $halo $halo $halo $halo]
+
+add_pdn_stripe -grid profile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid profile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 2.7
+
+add_pdn_connect -grid profile -layers {M4 M5}
+add_pdn_connect -grid profile -layers {M5 M6}

@@ -192,18 +192,19 @@ set_placement_padding -global \
 # slew, setup and the slow corner's hold, which it signs off too, without
 # removing buffers, so that the fast session's hold buffers stay. Since the
 # route stage routes every net again, each repair keeps a margin: 5 ps of
-# setup, 10 ps of hold, and slews repaired to 70% of their limit with no wire
+# setup, 10 ps of hold (15 ps at FF in the second round), and slews repaired to 70% of their limit with no wire
 # longer than 150 um. Without the slew margin, the repair left 62 of the
 # extraction's slew misses untouched (a probe on run T06's top): nets of about
 # 200 to 265 um into a partition's pins, which the extraction loads with about
 # 30% more capacitance than the estimate that the repair buffers by (54.5 fF
 # against 42 fF on part_pil_data[762]).
+set hold_margin $::env(TOP_HOLD_MARGIN_PS)
 if {$kind eq "setup"} {
   repair_design_helper
   log_cmd repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 150 -verbose
-  repair_timing_helper -skip_buffer_removal -setup_margin 5 -hold_margin 10
+  repair_timing_helper -skip_buffer_removal -setup_margin 5 -hold_margin $hold_margin
 } else {
-  repair_timing_helper -hold -hold_margin 10 -max_buffer_percent 40
+  repair_timing_helper -hold -hold_margin $hold_margin -max_buffer_percent 40
 }
 detailed_placement
 check_placement -verbose

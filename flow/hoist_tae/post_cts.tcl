@@ -251,7 +251,9 @@ proc column_target {column} {
 proc set_pad {head iterm net length} {
   set pad_master [[ord::get_db] findMaster $::env(TOP_PAD_BUFFER)]
   set block [ord::get_db_block]
-  set name [string map {\\ {} / _} $head]
+  # Brackets stay escaped, since netlist and SPEF readers take a bare
+  # "stage_reg[1]" for a bus bit and lose the pad nets' parasitics.
+  set name [string map {[ \\[ ] \\]} [string map {\\ {} / _} $head]]
   for {set index 1} {[set old [$block findInst ${name}_pad_$index]] ne "NULL"} {incr index} {
     set output [[$old findITerm Y] getNet]
     odb::dbInst_destroy $old

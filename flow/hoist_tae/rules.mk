@@ -83,15 +83,20 @@ $(TOP_RESULTS)/5_1_grt.repaired: $(TOP_RESULTS)/4_cts.repaired
 # What is left after detailed routing is repaired on extracted parasitics:
 # hold at the fast corner first, then slew, setup and the slow corner's hold,
 # each in a session of its own, and the top is then routed again.
-TOP_ECO     = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_corner.tcl TOP_DIR=$(TOP_DIR)
+TOP_ECO_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_corner.tcl TOP_DIR=$(TOP_DIR)
+TOP_ECO     = $(TOP_ECO_RUN) TOP_HOLD_MARGIN_PS=10
+# The second round's FF sessions repair hold to 15 ps. The route after them
+# took a spine path from at least +10.0 ps to +0.7 ps in sign-off (run T14),
+# and the third round has no cell on that path to swap.
+TOP_ECO_FF  = $(TOP_ECO_RUN) TOP_HOLD_MARGIN_PS=15
 TOP_EXTRACT = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_extract.tcl
 
-# Detailed routing, then the tree's pad-buffer names escaped (names only).
+# Detailed routing, then a check that no instance name holds a bare bracket.
 # The routed database is kept as 5_2_route_drt.odb, which the ECO reads, so
 # that the ECO can be run again without routing again.
-$(TOP_RESULTS)/5_2_route_drt.odb: $(TOP_RESULTS)/5_1_grt.repaired $(TOP_DIR)/escape_names.tcl
+$(TOP_RESULTS)/5_2_route_drt.odb: $(TOP_RESULTS)/5_1_grt.repaired $(TOP_DIR)/check_names.tcl
 	$(TOP_ORFS) $(TOP_RESULTS)/5_2_route.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/escape_names.tcl RUN_LOG_NAME_STEM=5_2_route_names \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/check_names.tcl RUN_LOG_NAME_STEM=5_2_route_names \
 	  TOP_NAMES_IN=5_2_route.odb
 	cp $(TOP_RESULTS)/5_2_route.odb $@
 
@@ -144,7 +149,7 @@ $(TOP_RESULTS)/5_2_route_eco.spef: $(TOP_RESULTS)/5_2_route_eco.odb
 $(TOP_RESULTS)/5_2_route_eco2_sff.odb: $(TOP_RESULTS)/5_2_route_eco.spef $(TOP_SHIFT_SDC)
 	rm -f $(TOP_RESULTS)/5_2_route_eco.nets
 	cp $(TOP_SHIFT_SDC) $(TOP_RESULTS)/5_2_route_shift.sdc
-	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco2_sff CORNERS=fast TOP_REPAIR_KIND=hold \
+	$(TOP_ECO_FF) RUN_LOG_NAME_STEM=5_2_route_eco2_sff CORNERS=fast TOP_REPAIR_KIND=hold \
 	  TOP_REPAIR_IN=5_2_route_eco.odb TOP_REPAIR_SPEF=5_2_route_eco.spef \
 	  TOP_REPAIR_SDC=5_2_route_shift.sdc TOP_REPAIR_OUT=5_2_route_eco2_sff.odb
 
@@ -154,7 +159,7 @@ $(TOP_RESULTS)/5_2_route_eco2_sss.odb: $(TOP_RESULTS)/5_2_route_eco2_sff.odb
 	  TOP_REPAIR_SDC=5_2_route_shift.sdc TOP_REPAIR_OUT=5_2_route_eco2_sss.odb
 
 $(TOP_RESULTS)/5_2_route_eco2_hold.odb: $(TOP_RESULTS)/5_2_route_eco2_sss.odb
-	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco2_hold CORNERS=fast TOP_REPAIR_KIND=hold \
+	$(TOP_ECO_FF) RUN_LOG_NAME_STEM=5_2_route_eco2_hold CORNERS=fast TOP_REPAIR_KIND=hold \
 	  TOP_REPAIR_IN=5_2_route_eco2_sss.odb TOP_REPAIR_SPEF=5_2_route_eco.spef \
 	  TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_eco2_hold.odb
 
@@ -207,11 +212,11 @@ $(TOP_RESULTS)/5_2_route_eco3_sss.odb: $(TOP_RESULTS)/divider3_fast.fig $(TOP_DI
 	  TOP_VT_IN=5_2_route_eco2.odb TOP_VT_SDC=5_2_route_func.sdc TOP_VT_OUT=5_2_route_eco3_sss.odb
 
 $(TOP_RESULTS)/5_2_route_eco3_hff_shift.odb: $(TOP_RESULTS)/5_2_route_eco3_sss.odb
-	$(TOP_VT) RUN_LOG_NAME_STEM=5_2_route_eco3_hff_shift CORNERS=fast TOP_VT_KIND=hold TOP_VT_TARGET=3 \
+	$(TOP_VT) RUN_LOG_NAME_STEM=5_2_route_eco3_hff_shift CORNERS=fast TOP_VT_KIND=hold TOP_VT_TARGET=5 \
 	  TOP_VT_IN=5_2_route_eco3_sss.odb TOP_VT_SDC=5_2_route_shift.sdc TOP_VT_OUT=5_2_route_eco3_hff_shift.odb
 
 $(TOP_RESULTS)/5_2_route_eco3_hff_func.odb: $(TOP_RESULTS)/5_2_route_eco3_hff_shift.odb
-	$(TOP_VT) RUN_LOG_NAME_STEM=5_2_route_eco3_hff_func CORNERS=fast TOP_VT_KIND=hold TOP_VT_TARGET=3 \
+	$(TOP_VT) RUN_LOG_NAME_STEM=5_2_route_eco3_hff_func CORNERS=fast TOP_VT_KIND=hold TOP_VT_TARGET=5 \
 	  TOP_VT_IN=5_2_route_eco3_hff_shift.odb TOP_VT_SDC=5_2_route_func.sdc TOP_VT_OUT=5_2_route_eco3_hff_func.odb
 
 $(TOP_RESULTS)/5_2_route_eco3_hss_shift.odb: $(TOP_RESULTS)/5_2_route_eco3_hff_func.odb

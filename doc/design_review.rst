@@ -45,7 +45,8 @@ are named by their plusargs (``test=NAME``), as the sign-off reports them.
      - The divider is cleared only while both resets are asserted.
      - test=core_reset (axi_clk_out toggles, AXI reads complete); four-state
        simulation tests/fourstate on the RTL (passes, and fails with the
-       clear tied off); on the final netlist not run yet
+       clear tied off); top-fourstate on the final netlist of run B03
+       (passes)
    * - R3
      - Memory BIST could start during a search or ingest and overwrite the
        grids in use.
@@ -55,7 +56,8 @@ are named by their plusargs (``test=NAME``), as the sign-off reports them.
        stay low while BIST runs.
      - test=bist (refused mid-search, results unchanged), test=bist_fault
        (stuck-at and coupling faults), test=reset_pulse (refused with only a
-       full grid); BIST on the final netlist (gate-level runs, not run yet)
+       full grid); top-bist-sim on the final netlist of run B03 (passes,
+       3,142 cycles)
    * - R4
      - With a plain two-register synchronizer, the ready and valid outputs
        stayed live for up to three cycles after the reset pin asserted.
@@ -153,7 +155,7 @@ are named by their plusargs (``test=NAME``), as the sign-off reports them.
      - That output only forces port handshakes low. Logic and crossings take
        the reset through two further plain registers in the receiving domain.
      - test=core_reset (window read just before the reset), runs from
-       all-ones and random starts; sign-off crossings (not run yet)
+       all-ones and random starts; sign-off crossings of run B03 (4 of 4)
    * - S5
      - At n_re = 6, passes end every 6 cycles, faster than the 8-cycle
        read-modify-write of the profile memory and the 8 profile beats.
@@ -409,3 +411,153 @@ became of it.
      - Held. Written to a temporary file and renamed, and named as a
        prerequisite.
      - none needed
+
+4. Review of the changes after release 1.1
+==========================================
+
+The plan to clear the IR hot spots of release 1.1 and to add the
+edge-result interrupt as a functional ECO was reviewed, with the release's
+records, by a reviewer with no part in it (rows H1 to H7). The release
+itself was then examined against its own documents (rows F1 to F9). Rows H3
+and H4 belong to the ECO and are entered with it. The rows of this change
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Outcome
+     - Cover
+   * - H1
+     - A rule of local peaks flags every lumped node, because each SRAM of
+       the partition and each partition of the top draws milliwatts at one
+       node beside cells that draw microwatts. The two models also disagree:
+       sign-off's u_part1 node plus the partition's own drop gives 2.0% at
+       1.25 times, where the README gave 1.55% as the worst.
+     - serious
+     - Held. Lumped nodes are judged only on the threshold (specification,
+       section 6.3). make ir-total gives both totals per rail and instance
+       and judges the worse, and the README gives both.
+     - ir-total on run B03's sign-off (lumped 1.986% VDD at u_part1, spread
+       1.616% VSS at u_part7), hot-spots on runs B03 and P18
+   * - H2
+     - Global route cannot judge these budgets in absolute terms (tree
+       latency 606 ps there against 536.7 ps routed, setup 20 to 45 ps
+       worse), while the margins at stake are fractions of a picosecond to
+       20 ps.
+     - serious
+     - Held. No change of the top's grid or tree was made, because no hot
+       spot lies at the top (section 6.3). The changes inside the partition
+       were judged on its routed sign-off, and the top's on routed flat
+       timing.
+     - sign-off of runs P18 and P19, flat timing of run T15
+   * - H5
+     - A core reset after the stage that feeds the AXI event, but before
+       the result reaches the pin, set IRQ_STATUS[0] for a result that was
+       never given, and LAST_TIM then read 0 or the aborted result.
+     - serious
+     - Held. The event and the data that LAST_TIM loads are taken from the
+       result as given at the pins, behind the port enable. The case is in
+       the concurrent requests table of the interface specification.
+     - test=core_reset, which sweeps the reset over offsets -5 to +3 of the
+       result's first stage on both axi_clk phases: 11 of 18 trials fail on
+       release 1.1's RTL, every trial passes on this RTL
+   * - H6
+     - CAND_COUNT was documented as counting since the last core reset,
+       but the AXI reset alone also clears it.
+     - moderate
+     - Held. The register map and reset table now say that it counts since
+       the later of the two resets. The RTL is unchanged.
+     - test=axi_reset (three results, an AXI reset alone, one more result:
+       CAND_COUNT reads 1)
+   * - H7
+     - The worst strap connections of the spread model lie just inside the
+       corner partitions, over the pilot grids, where a strap below M7 would
+       land in all eight partitions and take the SRAM buses' tracks.
+     - moderate
+     - Held. The corners are not hot spots by the rule: 1.62% at most
+       against 2.25% for the total, and the top's own drop there is 1.22%
+       against 1.875%. No strap was added there, and the top-level remedies
+       (a finer M7 pitch near the corners, a ring on M8 and M9) were not
+       tried.
+     - hot-spots on run B03
+   * - F1
+     - The README's per-rail IR figure was the spread model's alone, the
+       more optimistic model for six of eight partitions.
+     - serious
+     - Held. Both totals are given (row H1).
+     - ir-total, README
+   * - F2
+     - The specification's table of drops per instance gave runs T06 and
+       P17, and T06 missed setup and hold.
+     - moderate
+     - Held. The table and the workload figures are run B03's.
+     - specification, sections 6.1 and 6.2
+   * - F3
+     - The partition's sign-off feed points assume the top's M7 at a
+       10.8 um pitch, while the top has had 2.7 um since run T12.
+     - moderate
+     - Held. The points are kept as a sparser set, and make
+       partition-feeds runs the partition's sign-off on each instance's vias
+       as built and fails if any gives a larger drop.
+     - partition-feeds on run B03 (1.48 to 1.62 mV against 2.18 and
+       2.25 mV)
+   * - F4
+     - Rows R2 and R3 still said that their final-netlist runs were not
+       made.
+     - minor
+     - Held. They name run B03's top-fourstate and top-bist-sim.
+     - rows R2, R3
+   * - F5
+     - The top's hand-off parasitics were never compared with sign-off's.
+     - moderate
+     - Held. make handoff compares them per net and corner and fails on
+       any difference above 0.01%. On run B03 the files are equal in every
+       net, and the worst slacks read with each are equal.
+     - handoff-spef and handoff-spef-timing on run B03
+   * - F6
+     - The hand-off Liberty of the partition was 22 to 38 ps slower at SS
+       on its clock-to-output arcs than the view that the top was signed
+       off with. The SDC's port load of 10 fF, which the SDC's own timing
+       had reduced into the output nets' parasitics, stayed in the arcs.
+     - serious
+     - Held. The SDC's set_load is kept out of the model sessions of the
+       hand-off and of the views. The views do not change.
+     - session comparison on run B03 (each input changed alone), hand-off
+       of the release build
+   * - F7
+     - Both Liberty models leave out the derates, so the top's sign-off
+       is 25 to 69 ps optimistic at SS on the worst paths into the
+       partitions.
+     - moderate
+     - Open. Every such path passes in flat timing, whose figures the
+       README gives beside sign-off's (tightest 19.4 ps, FF hold into
+       u_part6 on run B03).
+     - flat timing of run B03
+   * - F8
+     - Hold at FF was met by 0.7 ps in sign-off and 0.4 ps in flat timing,
+       at a spine register whose path has no cell to swap.
+     - moderate
+     - Held. The second ECO round's FF sessions repair hold to 15 ps and
+       the third round's swaps aim at 5 ps.
+     - run T15
+   * - F9
+     - The tree's pad-buffer names with bare brackets were escaped after
+       detailed routing.
+     - minor
+     - Held. The tree escapes them where it names the pads, and the stage
+       after detailed routing only checks that no instance name holds a
+       bare bracket. The check fails on run B03's tree database (177
+       names).
+     - run T15
+   * - F10
+     - The partition's clock buffers stand 0.7 to 1.5 mV above the cells
+       around them, local peaks by the rule of section 6.3 of the
+       specification, though at most 0.27% at 1.25 times.
+     - minor
+     - Open. Centring the tree's buffers on the straps (run P19) halved the
+       peaks but missed partition setup by 3.3 ps, so it stays off.
+     - sign-off of runs P18 and P19

@@ -627,6 +627,37 @@ spread. The die's corners, where the spread model's worst strap connections
 lie, reach 1.62% for the total against 2.25%. Neither total of both levels
 has a hot spot.
 
+The profile SRAM's node is cleared by a second set of M5 straps over it,
+half a pitch from the first, which halves the strap pitch to 1.35 um and
+doubles the vias onto its M4 rails. The new straps start half a pitch east
+of the first set, clear of the SRAM's pins on its west edge. The partition
+built with them (run P18) is compared with release 1.1 in the following
+table. The totals take the top of run B03 with each partition.
+
+==============================================  ================  ================
+Figure                                          B03               P18
+==============================================  ================  ================
+u_profile/u_ram, VSS / VDD, virus power         2.25 / 2.18 mV    1.66 / 1.63 mV
+Same, at 1.25 times                             0.401 / 0.389%    0.296 / 0.292%
+Worst cell of the partition, VSS / VDD          1.51 / 1.22 mV    1.51 / 1.22 mV
+Lumped total, worst, VDD / VSS                  1.986 / 1.973%    1.888 / 1.868%
+Spread total, worst, VDD / VSS                  1.548 / 1.616%    1.451 / 1.511%
+Partition setup, SS / hold, FF (sign-off)       +0.23 / +15.8 ps  +2.46 / +16.3 ps
+Partition wire, router violations               170,006 um, 0     169,968 um, 0
+==============================================  ================  ================
+
+The clock buffers' local peaks are not cleared. A buffer draws its current
+along the M1 and M2 rails to the nearest M5 strap, and the strap pitch in
+the lanes cannot be made finer because the SRAM buses turn onto M5 between
+the straps. Run P19 centred 488 of the tree's 510 buffers and inverters on
+their nearest strap pair after the tree was built. That cut the cells above
+the bar from 19 to 8 (VDD) and 12 (VSS), but left the SRAM clock buffer at
+the rail end beside u_grid1 (1.51 mV), and the partition then missed setup
+by 3.3 ps on an input port's path (pil_data[49]), which run P18 met by
+2.5 ps. The change stays off (PART_CLOCK_ON_STRAPS). These peaks stand at
+0.17% to 0.27% of the supply at 1.25 times, within the partition's
+threshold of 0.375%.
+
 7. Targets
 ==========
 

@@ -109,4 +109,9 @@ export PRE_CTS_TCL  = $(PART_DIR)/pre_cts.tcl
 # Port budgets follow the tree, so the SDC is read again once it is built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PART_DIR)/post_cts.tcl
+
+# 1 centres the tree's buffers on their nearest M5 strap pair after the tree
+# is built. Off, because run P19 with it missed setup by 3.3 ps on an input
+# port's path (pil_data[49]) that run P18 met by 2.5 ps without it.
+export PART_CLOCK_ON_STRAPS  ?= 0
 export PART_SDC               = $(SDC_FILE)

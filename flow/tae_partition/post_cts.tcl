@@ -75,6 +75,95 @@ foreach entry $::sram_clock_pins {
 global_connect
 
 # ------------------------------------------------------------------------------
+# Clock buffers over the straps
+# ------------------------------------------------------------------------------
+
+# A clock buffer between two M5 straps draws its current along the M1 and M2
+# rails, and the busiest ones stood 0.7 to 1.5 mV above the cells around them
+# (run B03). With PART_CLOCK_ON_STRAPS, each buffer and inverter of the tree
+# is centred on its nearest strap pair and fixed there, so that the cells
+# around it move instead.
+if {$::env(PART_CLOCK_ON_STRAPS)} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set site  [[lindex [$block getRows] 0] getSite]
+  set step  [$site getWidth]
+  set pairs {}
+  foreach wire [[$block findNet VDD] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      lappend pairs [list [expr {([$box xMin] + [$box xMax]) / 2 + round(0.096 * $dbu)}] [$box yMin] [$box yMax]]
+    }
+  }
+
+  # Row spans and the fixed cells in them, which a buffer must not overlap
+  set rows  [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+
+  set placed 0
+  set skipped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set box [$inst getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    foreach pair $pairs {
+      lassign $pair x low high
+      if {$centre_y < $low || $centre_y > $high} continue
+      if {$best eq {} || abs($x - $centre_x) < abs($best - $centre_x)} {
+        set best $x
+      }
+    }
+    if {$best eq {}} {
+      incr skipped
+      continue
+    }
+    set row [$box yMin]
+    if {![dict exists $rows $row]} {
+      incr skipped
+      continue
+    }
+    set origin [lindex [lsort -integer -index 0 [dict get $rows $row]] 0 0]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set x [expr {$origin + round(($best - $width / 2.0 - $origin) / double($step)) * $step}]
+    set clash 0
+    if {[dict exists $taken $row]} {
+      foreach span [dict get $taken $row] {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set clash 1
+        }
+      }
+    }
+    set inside 0
+    foreach span [dict get $rows $row] {
+      if {$x >= [lindex $span 0] && $x + $width <= [lindex $span 1]} {
+        set inside 1
+      }
+    }
+    if {$clash || !$inside} {
+      incr skipped
+      continue
+    }
+    dict lappend taken $row [list $x [expr {$x + $width}]]
+    $inst setLocation $x $row
+    $inst setPlacementStatus FIRM
+    incr placed
+  }
+  utl::info FLW 986 "$placed clock buffers centred on their straps, $skipped left in place"
+}
+
+# ------------------------------------------------------------------------------
 # Port budgets and repair
 # ------------------------------------------------------------------------------
 

@@ -27,6 +27,8 @@ P14    partition sign-off       0 (+2.46)       0               +3.2 (FF)     0 
 P15    partition sign-off       0 (+0.23)       0               +15.8 (FF)    0          0      15,967 core  hold margin 30 ps, PASS
 P16    partition sign-off       0 (+0.23)       0               +15.8 (FF)    0          0      15,967 core  rebuilt, late views, PASS
 P17    partition sign-off       0 (+0.23)       0               +15.8 (FF)    0          0      15,967 core  sign-off build, PASS
+P18    partition sign-off       0 (+2.46)       0               +16.3 (FF)    0          0      15,967 core  profile SRAM straps, kept
+P19    partition sign-off       -3.3            -4.5            +16.5 (FF)    0          0      15,967 core  tree on straps, not kept
 T01    top placement            -232.5          -2,633.8        --            --         --     --           register the seed port
 T02    top placement            0 (+31.6)       0               --            0 (trial)  --     170,843 die  top floorplan and grid
 T03    top placement            0 (+12.1)       0               --            --         --     170,843 die  scan budget, mesh too weak

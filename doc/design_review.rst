@@ -452,7 +452,7 @@ are listed in the following table.
      - Held. No change of the top's grid or tree was made, because no hot
        spot lies at the top (section 6.3). The changes inside the partition
        were judged on its routed sign-off, and the top's on routed flat
-       timing.
+       timing, which has not yet passed (run T15, shift-mode FF hold).
      - sign-off of runs P18 and P19, flat timing of run T15
    * - H5
      - A core reset after the stage that feeds the AXI event, but before
@@ -542,7 +542,9 @@ are listed in the following table.
        at a spine register whose path has no cell to swap.
      - moderate
      - Held. The second ECO round's FF sessions repair hold to 15 ps and
-       the third round's swaps aim at 5 ps.
+       the third round's swaps aim at 5 ps. Run T15 met FF hold in the
+       functional mode by 11.5 ps, but missed it in the shift mode by
+       14.1 ps on paths from the AXI write ports, which is open.
      - run T15
    * - F9
      - The tree's pad-buffer names with bare brackets were escaped after

@@ -46,4 +46,5 @@ T12    top sign-off             0 (+20.5)       0               -3.6 (FF)     0 
 T13    top timing groups        0 (+20.5)       0               +2.6 (FF)     0          0      170,843 die  pad flavours, flat passes
 T14    top sign-off             0 (+30.0)       0               +0.7 (FF)     0          0      170,843 die  three rounds again, PASS
 B03    release sign-off         0 (+30.0)       0               +0.7 (FF)     0          0      170,843 die  make signoff, release 1.1
+T15    top sign-off, trial      --              --              -14.1 (FF)    0          0      170,843 die  H5, hold margins; shift miss
 =====  =======================  ==============  ==============  ============  =========  =====  ===========  ===========================

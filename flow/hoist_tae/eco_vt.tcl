@@ -227,6 +227,16 @@ proc divider_flavours {session} {
   if {[$block findInst core_clk_divider_pad_[expr {$pads + 1}]] ne "NULL"} {
     utl::error FLW 1076 "more divider pads than the probe measured"
   }
+  # Pads whose offsets already lie within TOP_DIVIDER_OFFSET_PS stay as they
+  # are. The default of 0 always sets the best mix; run T15's probe took 10.
+  set target [expr {[info exists ::env(TOP_DIVIDER_OFFSET_PS)] ? $::env(TOP_DIVIDER_OFFSET_PS) : 0}]
+  set now_worst [expr {max(abs([dict get $slow offset]), abs([dict get $fast offset]))}]
+  if {$now_worst <= $target} {
+    utl::info FLW 1079 [format "divider offsets %+.1f ps (SS) and %+.1f ps (FF) with pads %s, within %.1f ps: no swaps" \
+      [dict get $slow offset] [dict get $fast offset] [join $current ,] $target]
+    return {}
+  }
+
   # Each mix as counts of R, L and SL; the pads are set in chain order, R
   # first, so that a mix needs the fewest swaps from the chain as it is.
   set best ""

@@ -47,6 +47,17 @@ TOP_DIVIDER_OFFSET_PS=10, which keeps pads whose offsets lie within 10 ps
 cause. Why the second round's repair to +15 ps on these endpoints did not
 survive its route was not found in this session.
 
+A probe of the final database at FF in the shift mode read the same data
+path with the extraction and with placement estimates
+(flow/hoist_tae/port_hold_probe.tcl, with PROBE_SETTINGS the sign-off's
+timing/shift/FF/sta.tcl, PROBE_PORT s_axi_awaddr[13], and PROBE_SPEF its
+FF.spef or empty): 70.0 ps from the port to D in both. With the extraction the
+port's budget starts at 257.9 ps and the capture clock arrives 67.8 ps
+later (-12.1 ps), with estimates they stand 97.4 ps apart (-41.5 ps). The
+data path is therefore not what changed. The likely cause is that the
+second round's shift-mode session starts the ports' budgets from a
+different reference than sign-off, and that is the first thing to compare.
+
 The results are shown in the following table. Sign-off figures of the probe
 are --only timing. Flat timing reads the top flat with B03's partitions.
 
@@ -68,6 +79,5 @@ mode went from 0.7 to 11.5 ps in sign-off and from 1.1 to 11.4 ps flat,
 and setup did not suffer. The shift mode's FF hold into the AXI registers
 is a new miss of this trial, so the top is not yet ready for a release
 build. Next: compare the second round's shift-mode session with the route
-after it on those ten endpoints (estimate against extraction of the new
-hold buffers' nets and of the AXI leaf), and repair them in a session
-after the second round's route if the estimate is the cause.
+after it on those ten endpoints, starting with the input budget's
+reference, and repair them where the session and sign-off disagree.

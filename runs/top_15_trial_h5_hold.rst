@@ -58,6 +58,39 @@ data path is therefore not what changed. The likely cause is that the
 second round's shift-mode session starts the ports' budgets from a
 different reference than sign-off, and that is the first thing to compare.
 
+Cause of the shift-mode miss
+----------------------------
+
+Found after the run, by reading the second round's inputs again. The probe
+script took another database (PROBE_ODB) and the order in which the ECO
+session reads the SDC and the parasitics (PROBE_ORDER=eco: SDC, extraction,
+SDC again). On the first round's route and its extraction, which the second
+round's shift-mode FF session read, the path from s_axi_awaddr[13] to
+write_word[11] stood at -32.3 ps in both orders, with the port budget at
+estimate[6].u_est_spine/data_out[21] (257.6 ps). Sign-off's reference on the
+final database is u_sequencer/occ_cinit1_s0[1] at 257.9 ps. The reference
+is therefore not the cause (0.3 ps).
+
+The capture clock is the cause. Its stage through clkbuf_leaf_1 of
+axi_clk's tree took 40.6 ps on the first round's route and 66.2 ps on the
+final one. The net that feeds that leaf, clknet_1_1_0_axi_clk_registers,
+kept its cells' places and its wire (34.5 um on M4, 142.1 um on M5), but its
+capacitance rose from 22.75 to 34.92 fF in the second round's extraction.
+Of that, 10.7 fF couples to net6821 and 8.8 fF to net9373, two signal nets
+that the second round's route, which routes every net again, laid beside it
+on M5. flow/common/clock_net_caps.py compares the clock nets of two
+extractions: of 1,172, this was the only one to change by more than
+1.45 fF (the others changed by -1.45 to +0.95 fF), and in run B03 the same
+net stayed between 19.9 and 20.7 fF through all three routes. The second
+round's repair to +15 ps was therefore undone by about 25 ps of capture
+clock after it. Only the tree's root nets had a non-default rule; the rest
+of the tree routed at minimum spacing.
+
+The fix, in flow/hoist_tae/pre_global_route.tcl, gives every clock net the
+root's rule of double spacing before global routing (1,104 nets, about 3%
+of the top's wire), so that no route can lay a signal wire at minimum
+spacing beside a clock wire. It is judged by run T16.
+
 The results are shown in the following table. Sign-off figures of the probe
 are --only timing. Flat timing reads the top flat with B03's partitions.
 
@@ -77,7 +110,5 @@ axi_clk mean offset, SS / FF         +1.7 / -10.3    +5.2 / +5.0     +0.1 / +7.4
 The higher hold margins did what they were for: FF hold in the functional
 mode went from 0.7 to 11.5 ps in sign-off and from 1.1 to 11.4 ps flat,
 and setup did not suffer. The shift mode's FF hold into the AXI registers
-is a new miss of this trial, so the top is not yet ready for a release
-build. Next: compare the second round's shift-mode session with the route
-after it on those ten endpoints, starting with the input budget's
-reference, and repair them where the session and sign-off disagree.
+is a new miss of this trial, so the top was not ready for a release build.
+Its cause is given above.

@@ -149,6 +149,9 @@ export TOP_SDC_FILE           = $(SDC_FILE)
 # Reports
 # ------------------------------------------------------------------------------
 
+# Every clock net routes at double spacing (pre_global_route.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
+
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl
 
 # The divider's clock gate selects axi_clk ahead of its reference pins, where

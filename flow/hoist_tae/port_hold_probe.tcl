@@ -19,6 +19,16 @@ foreach name {libs odb sdc root} {
   set $name [$settings eval [list set ::so::$name]]
 }
 interp delete $settings
+# PROBE_ODB, if set, names another database to read with sign-off's settings
+if {[info exists ::env(PROBE_ODB)] && $::env(PROBE_ODB) ne ""} {
+  set odb $::env(PROBE_ODB)
+}
+# PROBE_ORDER: signoff (parasitics, SDC, parasitics again, as sign-off reads
+# them) or eco (SDC, parasitics, SDC again, as eco_corner.tcl reads them)
+set order [expr {[info exists ::env(PROBE_ORDER)] ? $::env(PROBE_ORDER) : "signoff"}]
+if {$order ni {signoff eco}} {
+  utl::error FLW 1092 "unknown PROBE_ORDER $order"
+}
 
 suppress_message STA 1212
 foreach lib $libs {
@@ -39,24 +49,37 @@ proc load_parasitics {} {
     estimate_parasitics -placement
   }
 }
-load_parasitics
 
 set ::clock_tree_built 1
-set here [pwd]
-cd $root
-foreach constraints $sdc {
-  source $constraints
-}
-cd $here
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} {
-    set_propagated_clock $clock
+proc read_constraints {} {
+  set here [pwd]
+  cd $::root
+  foreach constraints $::sdc {
+    source $constraints
+  }
+  cd $here
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
   }
 }
-set_operating_conditions -analysis_type on_chip_variation
+if {$order eq "signoff"} {
+  load_parasitics
+  read_constraints
+  set_operating_conditions -analysis_type on_chip_variation
+  # Read again after the SDC, as sign-off does, so that port loads reach nets
+  load_parasitics
+} else {
+  read_constraints
+  load_parasitics
+  read_constraints
+}
 
-# Read again after the SDC, as sign-off does, so that port loads reach nets
-load_parasitics
+# The register that each at_mean_arrival chose as its reference
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "PROBE_REFERENCE $key"
+}
 
 report_checks -path_delay min -through [get_ports $::env(PROBE_PORT)] \
   -format full_clock_expanded -fields {cap slew} -digits 1

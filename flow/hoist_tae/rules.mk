@@ -73,7 +73,7 @@ $(TOP_RESULTS)/4_cts.repaired: $(TOP_RESULTS)/4_3_cts_hold.odb
 # fast corner that routes again and repairs hold.
 top-grt: $(TOP_RESULTS)/5_1_grt.repaired
 
-$(TOP_RESULTS)/5_1_grt.repaired: $(TOP_RESULTS)/4_cts.repaired
+$(TOP_RESULTS)/5_1_grt.repaired: $(TOP_RESULTS)/4_cts.repaired $(TOP_DIR)/pre_global_route.tcl
 	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb CORNERS=slow
 	$(TOP_REPAIR) RUN_LOG_NAME_STEM=5_1_grt_hold CORNERS=fast \
 	  TOP_REPAIR_KIND=hold TOP_REPAIR_STAGE=grt \

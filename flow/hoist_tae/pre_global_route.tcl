@@ -1,0 +1,46 @@
+# ==============================================================================
+# pre_global_route.tcl : every clock net of the top at double spacing
+# ==============================================================================
+
+# The tree builder gives its root nets a non-default rule of double spacing
+# (CTS_NDR_*), and the rest of the tree and the trunk routed at the minimum.
+# In run T15 the second ECO round's route, which routes every net again, laid
+# two signal nets beside clknet_1_1_0_axi_clk_registers on M5 for most of its
+# 142 um: its wire was unchanged, its capacitance rose from 22.7 to 34.9 fF,
+# the AXI leaf behind it arrived about 25 ps later at FF, and shift-mode hold
+# into u_axi_registers, which the round had repaired to 15 ps, missed by
+# 14.1 ps. Every clock net without a rule takes the root's, so that no route
+# can lay a signal wire at minimum spacing beside a clock wire. The clock nets
+# hold about 3% of the top's wire (21,090 of 735,816 um in run T15).
+set block [ord::get_db_block]
+set rule NULL
+foreach candidate [$block getNonDefaultRules] {
+  if {[string match CTS_NDR_* [$candidate getName]]} {
+    set rule $candidate
+    break
+  }
+}
+if {$rule eq "NULL"} {
+  utl::error FLW 1093 "the tree left no non-default rule to give the clock nets"
+}
+# The rule must double the spacing of every routing layer that it names.
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} continue
+  if {[$layer_rule getSpacing] != 2 * [$layer getSpacing]} {
+    utl::error FLW 1093 "[$rule getName] spaces [$layer getName] at [$layer_rule getSpacing], not twice [$layer getSpacing]"
+  }
+}
+set given 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr kept
+    continue
+  }
+  $net setNonDefaultRule $rule
+  incr given
+}
+utl::info FLW 1094 "$given clock nets take [$rule getName]'s double spacing, $kept keep the tree's own rule"

@@ -121,13 +121,17 @@ hot-spots:
 # points, so that those points stay the conservative case.
 FEEDS_WORK   ?= $(LEVEL_WORK)/partition_feeds
 FEEDS_CONFIG ?= signoff/tae_partition.toml
+# The top's database whose vias are read: by default the one that the top's
+# sign-off read; make signoff names the built one, so that the runs need not
+# wait for the top's sign-off.
+FEEDS_TOP_ODB ?= $(LEVEL_TOP_SIGNOFF)/layout/final.odb
 
 .PHONY: partition-feeds
 partition-feeds:
 	rm -rf $(FEEDS_WORK)
 	mkdir -p $(FEEDS_WORK)
 	timeout $(LEVEL_TIMEOUT) openroad -python -exit -no_init -threads 1 flow/common/partition_feeds.py sets \
-	  --top-odb $(LEVEL_TOP_SIGNOFF)/layout/final.odb --config $(FEEDS_CONFIG) --out $(FEEDS_WORK) \
+	  --top-odb $(FEEDS_TOP_ODB) --config $(FEEDS_CONFIG) --out $(FEEDS_WORK) \
 	  > $(FEEDS_WORK)/sets.log 2>&1; status=$$?; cat $(FEEDS_WORK)/sets.log; [ $$status -eq 0 ]
 	for config in $(FEEDS_WORK)/feeds_*.toml; do \
 	  signoff run $$config --only ir --out $${config%.toml} > $${config%.toml}.log 2>&1 & \

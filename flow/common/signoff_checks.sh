@@ -5,9 +5,20 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
+# PHASE: partition (the partition's sign-off and checks, which make signoff
+# runs beside the top's build), top (the top's, once the partition's have
+# run), or all (both, one after the other)
 summary=$1
+phase=${2:-all}
+case $phase in
+    partition|top|all) ;;
+    *) echo "unknown phase $phase" >&2; exit 2 ;;
+esac
 mkdir -p "$(dirname "$summary")"
-: > "$summary"
+if [ "$phase" != top ]; then
+    : > "$summary"
+    rm -f "$summary.partition"
+fi
 failed=0
 
 # one line per check; only SIGNOFF PASS counts for a sign-off run
@@ -43,26 +54,50 @@ own_check() {
 }
 
 # ------------------------------------------------------------------------------
-# Sign-off, partition first
+# Partition: its sign-off, scan shift and four-state runs
 # ------------------------------------------------------------------------------
+
+mkdir -p build/signoff
+if [ "$phase" != top ]; then
+    signoff_level tae_partition
+    own_check part-scan-sim  make --no-print-directory part-scan-sim
+    own_check fourstate      bash tests/fourstate/run.sh build/signoff/fourstate
+fi
+if [ "$phase" = partition ]; then
+    echo "$failed failed" >> "$summary.partition"
+    [ "$failed" -eq 0 ]
+    exit
+fi
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+
+# A partition phase run beside the build left its count of failures.
+if [ "$phase" = top ]; then
+    if ! [ -s "$summary.partition" ]; then
+        echo "FAIL  partition phase (no $summary.partition)" | tee -a "$summary"
+        failed=$((failed + 1))
+    else
+        failed=$((failed + $(tail -1 "$summary.partition" | cut -d' ' -f1)))
+    fi
+fi
 
 # The top's sign-off reads the partition's, and takes most of an hour, so
-# the checks that need only the databases run beside it.
-mkdir -p build/signoff
-signoff_level tae_partition
+# the checks that need only the databases run beside it, the feed-point runs
+# (about 20 minutes) among them.
 signoff_level hoist_tae > build/signoff/hoist_tae.verdict 2>&1 &
 top_signoff=$!
+# FEEDS_TOP_ODB (from signoff.mk) names the top's built database, which the
+# top's sign-off reads too.
+make --no-print-directory partition-feeds FEEDS_TOP_ODB="${FEEDS_TOP_ODB:?the top database is not named}" \
+    > build/signoff/partition-feeds.log 2>&1 &
+feeds=$!
 
-# ------------------------------------------------------------------------------
-# Own checks
-# ------------------------------------------------------------------------------
-
-own_check part-scan-sim  make --no-print-directory part-scan-sim
 own_check top-scan-sim   make --no-print-directory top-scan-sim
 own_check flat-timing    make --no-print-directory flat-timing
 own_check slvt-share     make --no-print-directory slvt-share
 own_check channel-widths make --no-print-directory channel-widths
-own_check fourstate      bash tests/fourstate/run.sh build/signoff/fourstate
 own_check top-fourstate  make --no-print-directory top-fourstate
 own_check top-bist-sim   make --no-print-directory top-bist-sim
 
@@ -71,9 +106,6 @@ wait $top_signoff
 top_status=$?
 cat build/signoff/hoist_tae.verdict
 [ "$top_status" -eq 0 ] || failed=$((failed + 1))
-# The feed-point runs take about 20 minutes beside the IR total.
-make --no-print-directory partition-feeds > build/signoff/partition-feeds.log 2>&1 &
-feeds=$!
 own_check ir-total       make --no-print-directory ir-total \
     LEVEL_TOP_SIGNOFF=build/signoff/hoist_tae LEVEL_PART_SIGNOFF=build/signoff/tae_partition
 own_check hot-spots      make --no-print-directory hot-spots

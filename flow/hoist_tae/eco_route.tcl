@@ -19,6 +19,20 @@ if {![grt::have_routes]} {
 }
 
 set block [ord::get_db_block]
+
+# A clock net on a top-level port routes at the minimum spacing. The rule of
+# double spacing that pre_global_route.tcl gives the clock nets reached the
+# port net core_clk too, whose pin stands at minimum spacing beside
+# s_axi_araddr[0]'s, and the first detailed route of run T16 ended on that one
+# spacing violation. The full route here takes the rule back from such nets.
+set port_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [llength [$net getBTerms]] > 0} {
+    $net setNonDefaultRule NULL
+    lappend port_nets [$net getName]
+  }
+}
+utl::info FLW 1095 "[llength $port_nets] port nets route at the minimum spacing: $port_nets"
 set removed 0
 set unguided {}
 foreach net [$block getNets] {

@@ -418,7 +418,8 @@ became of it.
 The plan to clear the IR hot spots of release 1.1 and to add the
 edge-result interrupt as a functional ECO was reviewed, with the release's
 records, by a reviewer with no part in it (rows H1 to H7). The release
-itself was then examined against its own documents (rows F1 to F9). Rows H3
+itself was then examined against its own documents (rows F1 to F10), and
+the trial runs of this change added rows F11 and F12. Rows H3
 and H4 belong to the ECO and are entered with it. The rows of this change
 are listed in the following table.
 
@@ -451,9 +452,10 @@ are listed in the following table.
      - serious
      - Held. No change of the top's grid or tree was made, because no hot
        spot lies at the top (section 6.3). The changes inside the partition
-       were judged on its routed sign-off, and the top's on routed flat
-       timing, which has not yet passed (run T15, shift-mode FF hold).
-     - sign-off of runs P18 and P19, flat timing of run T15
+       were judged on its routed sign-off, and the top's on routed sign-off
+       and flat timing, which have not yet passed together (run T15:
+       shift-mode FF hold; run T16: clock slew at TT, row F12).
+     - sign-off of runs P18 and P19, runs T15 and T16
    * - H5
      - A core reset after the stage that feeds the AXI event, but before
        the result reaches the pin, set IRQ_STATUS[0] for a result that was
@@ -541,11 +543,14 @@ are listed in the following table.
      - Hold at FF was met by 0.7 ps in sign-off and 0.4 ps in flat timing,
        at a spine register whose path has no cell to swap.
      - moderate
-     - Held. The second ECO round's FF sessions repair hold to 15 ps and
-       the third round's swaps aim at 5 ps. Run T15 met FF hold in the
-       functional mode by 11.5 ps, but missed it in the shift mode by
-       14.1 ps on paths from the AXI write ports, which is open.
-     - run T15
+     - Held in part. The second ECO round's FF sessions repair hold to
+       15 ps and the third round's swaps aim at 5 ps. Run T15 met FF hold in
+       the functional mode by 11.5 ps but missed it in the shift mode (row
+       F11). Run T16 met both in sign-off, but its third round left
+       +1.9 ps (shift) and +2.9 ps (func) at pilot[5].u_credit/beat_data[35]
+       in its sessions, below the 5 ps aimed at, so the margin is not yet
+       what the finding asked for.
+     - runs T15 and T16
    * - F9
      - The tree's pad-buffer names with bare brackets were escaped after
        detailed routing.
@@ -563,3 +568,28 @@ are listed in the following table.
      - Open. Centring the tree's buffers on the straps (run P19) halved the
        peaks but missed partition setup by 3.3 ps, so it stays off.
      - sign-off of runs P18 and P19
+   * - F11
+     - The top's clock nets below the tree's roots routed at minimum
+       spacing. The second ECO round's full route laid two signal nets
+       beside clknet_1_1_0_axi_clk_registers on M5: its capacitance rose
+       from 22.7 to 34.9 fF with the same wire, the AXI leaf behind it
+       arrived about 25 ps later at FF, and shift-mode hold into
+       u_axi_registers, repaired to 15 ps, missed by 14.1 ps in sign-off.
+     - serious
+     - Held. Every clock net that drives buffers, inverters or partitions
+       routes at the tree root's double spacing (pre_global_route.tcl), and
+       nets on top-level ports route at the minimum in the ECO's routes.
+       The clock nets then changed by at most 1.8 fF in the second round's
+       route, and shift-mode FF hold passed in sign-off.
+     - runs T15 and T16, flow/common/clock_net_caps.py
+   * - F12
+     - A leaf net of the tree spanned 92.3 um with its registers in two
+       groups 80 um apart and routed 86 um on M2, and seven clock pins saw
+       68.3 ps of slew at TT against sign-off's 60 ps. The builder times its
+       wires on M5, but leaf nets route on M2 and M3.
+     - serious
+     - Open. post_cts.tcl splits every register leaf net wider than 80 um
+       at the widest gap between its registers and gives the far group a
+       copy of the driver. A run of the tree and global routing with it
+       (run T17) split that one net; no run has built it to sign-off.
+     - runs T16 and T17

@@ -643,8 +643,19 @@ Worst cell of the partition, VSS / VDD          1.51 / 1.22 mV    1.51 / 1.22 mV
 Lumped total, worst, VDD / VSS                  1.986 / 1.973%    1.888 / 1.868%
 Spread total, worst, VDD / VSS                  1.548 / 1.616%    1.451 / 1.511%
 Partition setup, SS / hold, FF (sign-off)       +0.23 / +15.8 ps  +2.46 / +16.3 ps
+Setup, SS, func / shift (ps)                    +0.23 / +7,700.2  +2.46 / +7,702.5
+Hold, SS, func / shift                          +61.9 / +61.9 ps  +62.3 / +62.3 ps
+Hold, FF, func / shift                          +15.8 / +15.8 ps  +16.3 / +16.3 ps
+core_clk mean insertion, SS / FF (views)        225.9 / 138.2 ps  226.0 / 138.3 ps
+core_clk port skew, SS / clock slew, TT         11.1 / 25.3 ps    10.4 / 23.4 ps
+Global route overflow, partition                0                 0
 Partition wire, router violations               170,006 um, 0     169,968 um, 0
+DRC, LVS (sign-off)                             clean, pass       clean, pass
 ==============================================  ================  ================
+
+The partition has the one clock, core_clk (scan_clk in the shift mode). The
+figures of P18 are from its full sign-off (SIGNOFF PASS, 29 checks with the
+function checks), and those of B03 from release 1.1's.
 
 The clock buffers' local peaks are not cleared. A buffer draws its current
 along the M1 and M2 rails to the nearest M5 strap, and the strap pitch in

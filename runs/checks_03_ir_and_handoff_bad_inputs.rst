@@ -53,3 +53,19 @@ beats seen at the pins::
 fixed RTL. A CAND_COUNT miscount cannot be read after a core reset, because
 either reset clears the counter, so the case checks that it reads 0 after
 each reset.
+
+Later guards of the top's flow and of make signoff were each run once on a
+bad input:
+
+- pre_global_route.tcl on run T16's placed database (3_place.odb), which
+  has no tree and so no rule to copy, stops with ``[ERROR FLW-1093] the
+  tree left no non-default rule to give the clock nets``. On the tree's
+  database it gives the rule to 186 nets and keeps 918 leaf nets at the
+  minimum.
+- signoff_checks.sh with an unknown phase (``bogus``) stops with ``unknown
+  phase bogus`` and exit status 2 before it runs anything. Its top phase
+  without the partition phase's count (its own FAIL line) was not run on a
+  bad input, since the top phase takes about an hour.
+- release_figures.py on run B03's build, whose ir-total report predates the
+  lumped column, stops with ``release_figures: ir-total VDD worst`` after
+  printing the figures that it could read.

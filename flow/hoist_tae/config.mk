@@ -133,6 +133,9 @@ export TOP_PAD_BUFFER       = BUFx4_ASAP7_75t_L
 export TOP_DIVIDE_GATE      = ICGx4_ASAP7_75t_L
 export TOP_DIVIDER_PAD      = BUFx2_ASAP7_75t_L
 export TOP_CENTRE_HALF_UM   = 35
+# A leaf net of the tree wider than this (half perimeter of its driver and
+# registers) is split in two (post_cts.tcl).
+export TOP_LEAF_SPAN_UM     = 80
 export PART_VIEWS
 
 # Port budgets follow the tree, so the SDC is read again once it is built.

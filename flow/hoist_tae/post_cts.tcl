@@ -156,6 +156,103 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 
 # ------------------------------------------------------------------------------
+# Wide leaf nets
+# ------------------------------------------------------------------------------
+
+# The builder times its wires on M5, but the leaf nets, which reach the
+# registers' clock pins, route on M2 and M3. In run T16 one leaf net spanned
+# 92.3 um (half perimeter of its driver and registers, two groups 80 um
+# apart) and routed 86 um on M2, and seven of its clock pins saw 68.3 ps of
+# slew at TT against sign-off's 60 ps. A leaf net wider than
+# TOP_LEAF_SPAN_UM is split at the widest gap between its registers along the
+# longer side of their box: the group farther from the driver gets a copy of
+# the driver, fed from the driver's own input net and placed at the group's
+# centre. The widest leaf nets that passed were 71.3 um (run T15) and
+# 76.1 um (run T16). Only registers count: the nets to the clock gates get
+# their pads in the branch balance below, and a gate's own tree follows it.
+proc leaf_split {net limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {![$master isBlock] && ![string match BUF* [$master getName]] &&
+              ![string match INV* [$master getName]] && ![string match ICG* [$master getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2 ||
+      ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set points {}
+  foreach iterm [concat [list $driver] $sinks] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $limit} {
+    return 0
+  }
+  # The registers sorted along the longer side of their own box, parted at the
+  # widest gap
+  set sink_points [lrange $points 1 end]
+  set sxs [lmap point $sink_points {lindex $point 0}]
+  set sys [lmap point $sink_points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$sxs] - [tcl::mathfunc::min {*}$sxs] >=
+                  [tcl::mathfunc::max {*}$sys] - [tcl::mathfunc::min {*}$sys] ? 0 : 1}]
+  set order [lsort -real -indices [lmap point $sink_points {lindex $point $axis}]]
+  set widest 0
+  set cut 1
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    set gap [expr {[lindex $sink_points [lindex $order $i] $axis] -
+                   [lindex $sink_points [lindex $order [expr {$i - 1}]] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set groups [list [lrange $order 0 [expr {$cut - 1}]] [lrange $order $cut end]]
+  lassign [lindex $points 0] dx dy
+  set centres {}
+  set distances {}
+  foreach group $groups {
+    set cx [expr {[tcl::mathop::+ {*}[lmap i $group {lindex $sink_points $i 0}]] / double([llength $group])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap i $group {lindex $sink_points $i 1}]] / double([llength $group])}]
+    lappend centres [list $cx $cy]
+    lappend distances [expr {abs($cx - $dx) + abs($cy - $dy)}]
+  }
+  set far [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+  set driver_inst [$driver getInst]
+  set input [[$driver_inst findITerm A] getNet]
+  set name [$driver_inst getName]_split
+  lassign [lindex $centres $far] cx cy
+  set output [clock_buffer $name [$driver_inst getMaster] $cx $cy $input]
+  foreach i [lindex $groups $far] {
+    set iterm [lindex $sinks $i]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  utl::info FLW 1096 [format "%s: %.1f um wide, %d of %d registers to %s at (%.1f, %.1f)" \
+    [$net getName] $span [llength [lindex $groups $far]] [llength $sinks] $name $cx $cy]
+  return 1
+}
+
+set split 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+  incr split [leaf_split $net $::env(TOP_LEAF_SPAN_UM)]
+}
+global_connect
+utl::info FLW 1097 "$split leaf nets wider than $::env(TOP_LEAF_SPAN_UM) um split"
+
+# ------------------------------------------------------------------------------
 # Branch balance
 # ------------------------------------------------------------------------------
 

@@ -22,6 +22,8 @@ was stopped. With registers alone the stage split one net, as intended::
 
 The session after the tree repaired setup as in run T16 (-0.09 ps before,
 14 buffers on 12 nets) and hold with 449 buffers (T16: 450). Global routing
-had no overflow, with 774,175 um of estimated wire (T16: 773,721 um). The
+had no overflow, with 774,175 um of estimated wire (T16: 773,721 um), and
+its hold session at FF went from -18.4 to +4.9 ps with 725 buffers (T16:
+-11.8 to +4.9 ps with 627; the thread counts differ). The
 tree, insertion, skew and slew of the split net after routing were not
 measured: no detailed route or sign-off was run.

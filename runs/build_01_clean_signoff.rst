@@ -2,9 +2,9 @@
 .. build_01_clean_signoff.rst : make signoff from a clean checkout
 .. ============================================================================
 
-=================================================
+======================================================
 B01 make signoff from a clean checkout, commit d34d919
-=================================================
+======================================================
 
 Run B01 is one ``make signoff`` in a fresh clone of commit d34d919 with an
 empty build folder, started at 19:50 beside the sign-off of run T10 and its

@@ -2,9 +2,9 @@
 .. build_02_clean_signoff.rst : make signoff from a clean checkout
 .. ============================================================================
 
-=================================================
+======================================================
 B02 make signoff from a clean checkout, commit d60052f
-=================================================
+======================================================
 
 Run B02 is one ``make signoff`` in a fresh clone of commit d60052f with an
 empty build folder, on a new machine, started at 03:12. Beside it ran

@@ -102,7 +102,7 @@ make ir-maps without the run names                fails, asking for LEVEL_PART_R
 Partition map with one row removed (ir-maps)      ERROR ir-maps: ... lacks 1 instances of the rail
 Activity file with an unparsed line               ERROR ...: unparsed line (make toggle-rates)
 A synchronizer named as axi_clk's source          func_slow_core_clk_skew_ps 446.17 100 FAIL
-SPEF cut off inside a net (spef_drop_nets.py)      spef_drop_nets: *D_NET _00385_ has no *END
+SPEF cut off inside a net (spef_drop_nets.py)      spef_drop_nets: \*D_NET _00385_ has no \*END
 Liberty without the clock gates' arc condition    ERROR FLW-1050: no clock-gate arc condition found
 ================================================  ====================================================
 

@@ -31,12 +31,12 @@ The late mean with a driver is 251.8 ps, next to sign-off's 253 ps, which
 accounts for the 27 ps that run T05 left unexplained. The figures are
 summarised in the following table.
 
-=================================  ===========  ===========
-Figure (slow corner, from the pin) View mean    Late
-=================================  ===========  ===========
-Mean of 3,866 clock pins           225.9 ps     251.8 ps
-Latest sink (an SRAM clock pin)    --           274.4 ps
-=================================  ===========  ===========
+==================================  ===========  ===========
+Figure (slow corner, from the pin)  View mean    Late
+==================================  ===========  ===========
+Mean of 3,866 clock pins            225.9 ps     251.8 ps
+Latest sink (an SRAM clock pin)     --           274.4 ps
+==================================  ===========  ===========
 
 The driver's delay is not in the arrival at the pin (0.0 ps), so it changes
 only the slew there. Nothing else was changed in the partition.

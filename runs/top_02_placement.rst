@@ -2,9 +2,9 @@
 .. top_02_placement.rst : top placement with the registered seed port
 .. ============================================================================
 
-==============================================
+===============================================
 T02 Top placement with the registered seed port
-==============================================
+===============================================
 
 Commit 37dc836 placed on the floorplan of commit 5e4c618 with the partition's
 placed abstract (128.52 um square). The die is 548.32 x 311.58 um (1.76:1),

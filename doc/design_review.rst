@@ -419,7 +419,8 @@ The plan to clear the IR hot spots of release 1.1 and to add the
 edge-result interrupt as a functional ECO was reviewed, with the release's
 records, by a reviewer with no part in it (rows H1 to H7). The release
 itself was then examined against its own documents (rows F1 to F10), and
-the trial runs of this change added rows F11 and F12. Rows H3
+the trial runs of this change added rows F11 and F12, and release 1.2's
+build row F13. Rows H3
 and H4 belong to the ECO and are entered with it. The rows of this change
 are listed in the following table.
 
@@ -450,12 +451,12 @@ are listed in the following table.
        worse), while the margins at stake are fractions of a picosecond to
        20 ps.
      - serious
-     - Held. No change of the top's grid or tree was made, because no hot
-       spot lies at the top (section 6.3). The changes inside the partition
-       were judged on its routed sign-off, and the top's on routed sign-off
-       and flat timing, which have not yet passed together (run T15:
+     - Held. No change of the top's grid was made, because no hot spot
+       lies at the top (section 6.3). The changes inside the partition were
+       judged on its routed sign-off, and the top's on routed sign-off and
+       flat timing, which passed together first in run B04 (run T15:
        shift-mode FF hold; run T16: clock slew at TT, row F12).
-     - sign-off of runs P18 and P19, runs T15 and T16
+     - sign-off of runs P18 and P19, runs T15, T16 and B04
    * - H5
      - A core reset after the stage that feeds the AXI event, but before
        the result reaches the pin, set IRQ_STATUS[0] for a result that was
@@ -496,7 +497,8 @@ are listed in the following table.
      - The specification's table of drops per instance gave runs T06 and
        P17, and T06 missed setup and hold.
      - moderate
-     - Held. The table and the workload figures are run B03's.
+     - Held. The table and the workload figures are run B03's in release
+       1.1 and run B04's in release 1.2.
      - specification, sections 6.1 and 6.2
    * - F3
      - The partition's sign-off feed points assume the top's M7 at a
@@ -506,7 +508,7 @@ are listed in the following table.
        partition-feeds runs the partition's sign-off on each instance's vias
        as built and fails if any gives a larger drop.
      - partition-feeds on run B03 (1.48 to 1.62 mV against 2.18 and
-       2.25 mV)
+       2.25 mV) and run B04 (1.13 to 1.47 mV against 1.63 and 1.66 mV)
    * - F4
      - Rows R2 and R3 still said that their final-netlist runs were not
        made.
@@ -548,9 +550,16 @@ are listed in the following table.
        the functional mode by 11.5 ps but missed it in the shift mode (row
        F11). Run T16 met both in sign-off, but its third round left
        +1.9 ps (shift) and +2.9 ps (func) at pilot[5].u_credit/beat_data[35]
-       in its sessions, below the 5 ps aimed at, so the margin is not yet
-       what the finding asked for.
-     - runs T15 and T16
+       in its sessions. Run B04 (release 1.2) meets FF hold by 3.8 ps
+       (func) and 3.9 ps (shift) in sign-off, at pil_data[546] to
+       pilot[5].u_credit/beat_data[66], and by 7.1 and 5.8 ps in flat
+       timing, against 0.7 and 0.4 ps in release 1.1. Sign-off's margin is
+       still below the 5 ps aimed at, and the second round's shift-mode FF
+       session stopped at +12.0 ps, short of its 15 ps. The cost: the top's
+       cell area grew from 5,470.4 to 5,875.3 um2 (+7.4%, not split among
+       this and the other changes) and setup at SS fell from +30.0 to
+       +23.5 ps.
+     - runs T15, T16 and B04
    * - F9
      - The tree's pad-buffer names with bare brackets were escaped after
        detailed routing.
@@ -588,8 +597,22 @@ are listed in the following table.
        68.3 ps of slew at TT against sign-off's 60 ps. The builder times its
        wires on M5, but leaf nets route on M2 and M3.
      - serious
-     - Open. post_cts.tcl splits every register leaf net wider than 80 um
+     - Held. post_cts.tcl splits every register leaf net wider than 80 um
        at the widest gap between its registers and gives the far group a
-       copy of the driver. A run of the tree and global routing with it
-       (run T17) split that one net; no run has built it to sign-off.
-     - runs T16 and T17
+       copy of the driver. In run B04 it split that one net, and the
+       clock slew at TT is 47.6 ps against 60 ps. The same build's tree is
+       later than run T16's (row F13).
+     - runs T16, T17 and B04
+   * - F13
+     - Release 1.2's top has three thin clock and slew margins: the core_clk
+       port registers' skew at SS is 49.9 ps against 50 ps, core_clk's flat
+       insertion and skew are 552.8 ps and 91.1 ps against 600 and 100 ps
+       (run T16: 526.3 and 81.0 ps), and the worst slew at SS is 313.2 ps
+       against 320 ps (release 1.1: 275.5 ps). The mean arrival of
+       core_clk's pins is 15.4 ps later than in run T16.
+     - moderate
+     - Open. Every figure passes. The cause has not been traced: the leaf
+       split gives seven registers one more buffer stage, and the branch
+       balance that follows it may have padded the other branches, but
+       neither was measured.
+     - sign-off and flat timing of run B04

@@ -515,30 +515,31 @@ partition's own worst drop. The spread model draws each partition's current
 over its strap connections, evenly and as the partition's own run drew it
 from its feed points, and adds the worse of the two to the partition's own
 worst drop. The larger of the two totals is judged against the limit. The
-drops of run B03 (release 1.1) are shown in the following table, in percent
+drops of run B04 (release 1.2) are shown in the following table, in percent
 of the 0.70 V supply. Every figure rests on the estimated SRAM power
 (section 6.2) and is therefore an estimate.
 
 =========================  ==============  ==============  ==============  ==============
 Where                      Spread, VDD     Spread, VSS     Lumped, VDD     Lumped, VSS
 =========================  ==============  ==============  ==============  ==============
-Top grid, spine alone      0.896%          0.884%          0.896%          0.884%
-u_part0, both levels       1.548%          1.255%          1.206%          1.754%
-u_part1, both levels       1.194%          1.309%          1.986%          1.944%
-u_part2, both levels       1.172%          1.281%          1.927%          1.715%
-u_part3, both levels       1.479%          1.251%          0.943%          1.719%
-u_part4, both levels       1.237%          1.563%          1.431%          1.609%
-u_part5, both levels       1.228%          1.214%          1.910%          1.973%
-u_part6, both levels       1.207%          1.203%          1.860%          1.759%
-u_part7, both levels       1.235%          1.616%          1.226%          1.560%
+Top grid, spine alone      0.813%          0.856%          0.813%          0.856%
+u_part0, both levels       1.447%          1.163%          1.108%          1.649%
+u_part1, both levels       1.104%          1.204%          1.889%          1.839%
+u_part2, both levels       1.079%          1.175%          1.829%          1.610%
+u_part3, both levels       1.381%          1.153%          0.845%          1.613%
+u_part4, both levels       1.147%          1.452%          1.333%          1.504%
+u_part5, both levels       1.131%          1.122%          1.813%          1.869%
+u_part6, both levels       1.110%          1.097%          1.762%          1.653%
+u_part7, both levels       1.145%          1.513%          1.128%          1.454%
 =========================  ==============  ==============  ==============  ==============
 
-The lumped model is the worse one for six of the eight partitions, because
-each partition's 39.8 mW is drawn at one node. The spread model is worse at
-the die's corners (u_part0, u_part3 and u_part7), where the strap
-connections farthest from the bump pads lie. Sign-off's own figures at the
-virus power are 1.28% for the top (u_part1) and 0.321% for the partition
-(the profile SRAM).
+The lumped model is the worse one on both rails for five partitions
+(u_part1, u_part2, u_part4, u_part5 and u_part6), because each partition's
+39.8 mW is drawn at one node. The spread model is worse at the die's
+corners, on both rails for u_part7 and on VDD for u_part0 and u_part3, where
+the strap connections farthest from the bump pads lie. Sign-off's own
+figures at the virus power are 1.28% for the top (u_part1) and 0.237% for
+the partition (the profile SRAM), both from run B04.
 
 The partition's sign-off feeds it at one point every 10.8 um along each M6
 strap. The top's M7 straps land a via every 2.7 um, at one phase for each
@@ -546,8 +547,9 @@ column of partitions (u_part0 and u_part4, u_part1 and u_part5, and so on).
 The sign-off points lie up to 1.56 um along the strap from the nearest via,
 so they are a sparser set rather than a subset of any instance's. make
 partition-feeds runs the partition's sign-off on each phase's vias as built
-and fails if any gives a larger drop. On run B03 the four phases gave 1.48
-to 1.62 mV against 2.18 mV (VDD) and 2.25 mV (VSS) at the configured points.
+and fails if any gives a larger drop. On run B04 the four phases gave 1.13
+to 1.14 mV (VDD) and 1.46 to 1.47 mV (VSS) against 1.63 and 1.66 mV at the
+configured points (run B03: 1.48 to 1.62 mV against 2.18 and 2.25 mV).
 
 6.2 Virus workload
 ------------------
@@ -564,15 +566,15 @@ are sign-off's at the typical corner.
 ============================================  ================  ======
 Figure                                        Value             Run
 ============================================  ================  ======
-Workload length                               109.1 us          B03
-Toggle rate of the lanes' cell outputs        0.35 per cycle    B03
-Toggle rate of the lanes' flops               0.33 per cycle    B03
-Toggle rate of every partition cell output    0.25 per cycle    B03
-Partition power                               39.78 mW          B03
-Partition SRAM power (estimate)               21.47 mW          B03
-Partition clock power                         3.47 mW           B03
-Top power, partitions excluded                6.09 mW           B03
-Design power, eight partitions and top        324.36 mW         B03
+Workload length                               109.1 us          B04
+Toggle rate of the lanes' cell outputs        0.35 per cycle    B04
+Toggle rate of the lanes' flops               0.33 per cycle    B04
+Toggle rate of every partition cell output    0.25 per cycle    B04
+Partition power                               39.78 mW          B04
+Partition SRAM power (estimate)               21.47 mW          B04
+Partition clock power                         3.47 mW           B04
+Top power, partitions excluded                6.07 mW           B04
+Design power, eight partitions and top        324.31 mW         B04
 ============================================  ================  ======
 
 The SRAM figure is sign-off's macro power, which holds the 13 mW stated
@@ -598,64 +600,89 @@ maps of both levels and to both totals of make ir-total (section 6.1) by
 make hot-spots.
 
 The hot spots of release 1.1 (run B03) are listed in the following table
-with their causes. Drops are at the virus power, as sign-off measures them.
+with their causes, and beside them the same places in release 1.2 (run
+B04), whose partition is run P18's. Drops are at the virus power, as
+sign-off measures them, and a place that is no longer hot is marked so.
 
-====================================  ====  =========  =======  =========================================
-Place                                 Rail  Clause     Drop     Cause
-====================================  ====  =========  =======  =========================================
-u_profile/u_ram                       VSS   threshold  2.25 mV  lumped SRAM node, 5.8 mW over 55 M4 rails
-                                                                with M5 straps every 2.7 um
-u_profile/u_ram                       VDD   threshold  2.18 mV  as above
-u_grid1_u_ram_clk_buffer              VSS   peak       1.51 mV  SRAM clock buffer at a rail end beside
-                                                                u_grid1, fed from one side
-u_grid1_u_ram_clk_buffer              VDD   peak       1.17 mV  as above
-u_profile_u_ram_clk_buffer            VSS   peak       0.93 mV  SRAM clock buffer beside u_profile
-clkbuf_leaf_7_core_clk_regs           VSS   peak       1.35 mV  BUFx12 leaf buffer between two M5 straps,
-                                                                its current on the M1 and M2 rails
-clkbuf_leaf_35_core_clk_regs          VSS   peak       1.20 mV  as above
-clkbuf_5_14__f_core_clk_regs          VDD   peak       1.21 mV  as above
-clkbuf_leaf_81_core_clk_regs          VDD   peak       1.16 mV  as above
-clkbuf_4_14__f_u_grid_read/word0_clk  VDD   peak       0.93 mV  as above
-====================================  ====  =========  =======  =========================================
+====================================  ====  =========  =======  ===============  ====================================
+Place                                 Rail  Clause     B03      B04              Cause
+====================================  ====  =========  =======  ===============  ====================================
+u_profile/u_ram                       VSS   threshold  2.25 mV  1.66 mV, not     lumped SRAM node, 5.8 mW over 55 M4
+                                                                hot              rails; M5 straps every 2.7 um in
+                                                                                 B03, every 1.35 um in B04
+u_profile/u_ram                       VDD   threshold  2.18 mV  1.63 mV, not     as above
+                                                                hot
+u_grid1_u_ram_clk_buffer              VSS   peak       1.51 mV  1.51 mV          SRAM clock buffer at a rail end
+                                                                                 beside u_grid1, fed from one side
+u_grid1_u_ram_clk_buffer              VDD   peak       1.17 mV  1.17 mV          as above
+u_profile_u_ram_clk_buffer            VSS   peak       0.93 mV  0.93 mV          SRAM clock buffer beside u_profile
+clkbuf_leaf_7_core_clk_regs           VSS   peak       1.35 mV  1.36 mV          BUFx12 leaf buffer between two M5
+                                                                                 straps, its current on the M1 and
+                                                                                 M2 rails
+clkbuf_leaf_35_core_clk_regs          VSS   peak       1.20 mV  1.20 mV          as above
+clkbuf_5_14__f_core_clk_regs          VDD   peak       1.21 mV  1.20 mV          as above
+clkbuf_leaf_81_core_clk_regs          VDD   peak       1.16 mV  1.16 mV          as above
+clkbuf_4_14__f_u_grid_read/word0_clk  VDD   peak       0.93 mV  0.93 mV          as above
+====================================  ====  =========  =======  ===============  ====================================
 
-No point of the top's map is a hot spot. Its worst node is u_part1 at 1.60%
-(VDD, lumped), and its highest local rise is 2.3 mV at core_clk_column_1,
-66% of the bar. The spine centre (274.2, 155.8) holds 188 clock cells
-(0.64 mW) and 591 registers within 20 um, whose worst drop is 3.56 mV
-(0.64%) and whose highest rise is 1.70 mV, so its clock buffers are not
-spread. The die's corners, where the spread model's worst strap connections
-lie, reach 1.62% for the total against 2.25%. Neither total of both levels
-has a hot spot.
+No point of the top's map is a hot spot, in run B03 or in run B04. In
+run B04 its worst node is u_part1 at 1.60% (VDD, lumped), and its highest
+local rise is 2.17 mV (VSS) at clkbuf_1_0_0_axi_clk_registers, 62% of the
+bar (run B03: 2.3 mV at core_clk_column_1, 66%). The spine centre
+(274.2, 155.8) holds 205 clock cells (0.63 mW) and 622 registers within
+20 um in run B04 (B03: 188 and 591), whose worst drop is 4.42 mV (0.79%)
+and whose highest rise is 2.06 mV, so its clock buffers are not spread.
+The die's corners, where the spread model's worst strap connections lie,
+reach 1.51% for the total against 2.25% (B03: 1.62%). Neither total of
+both levels has a hot spot, and make hot-spots lists 38 hot points in 8
+places, all of them the partition's clock-buffer peaks of the table above.
 
 The profile SRAM's node is cleared by a second set of M5 straps over it,
 half a pitch from the first, which halves the strap pitch to 1.35 um and
 doubles the vias onto its M4 rails. The new straps start half a pitch east
 of the first set, clear of the SRAM's pins on its west edge. The partition
 built with them (run P18) is compared with release 1.1 in the following
-table. The totals take the top of run B03 with each partition.
+table, and so is release 1.2 (run B04), whose partition is P18's and whose
+top was built again on it. The totals of P18 take the top of run B03 with
+that partition.
 
-==============================================  ================  ================
-Figure                                          B03               P18
-==============================================  ================  ================
-u_profile/u_ram, VSS / VDD, virus power         2.25 / 2.18 mV    1.66 / 1.63 mV
-Same, at 1.25 times                             0.401 / 0.389%    0.296 / 0.292%
-Worst cell of the partition, VSS / VDD          1.51 / 1.22 mV    1.51 / 1.22 mV
-Lumped total, worst, VDD / VSS                  1.986 / 1.973%    1.888 / 1.868%
-Spread total, worst, VDD / VSS                  1.548 / 1.616%    1.451 / 1.511%
-Partition setup, SS / hold, FF (sign-off)       +0.23 / +15.8 ps  +2.46 / +16.3 ps
-Setup, SS, func / shift (ps)                    +0.23 / +7,700.2  +2.46 / +7,702.5
-Hold, SS, func / shift                          +61.9 / +61.9 ps  +62.3 / +62.3 ps
-Hold, FF, func / shift                          +15.8 / +15.8 ps  +16.3 / +16.3 ps
-core_clk mean insertion, SS / FF (views)        225.9 / 138.2 ps  226.0 / 138.3 ps
-core_clk port skew, SS / clock slew, TT         11.1 / 25.3 ps    10.4 / 23.4 ps
-Global route overflow, partition                0                 0
-Partition wire, router violations               170,006 um, 0     169,968 um, 0
-DRC, LVS (sign-off)                             clean, pass       clean, pass
-==============================================  ================  ================
+==============================================  ================  ================  ================
+Figure                                          B03               P18               B04
+==============================================  ================  ================  ================
+u_profile/u_ram, VSS / VDD, virus power         2.25 / 2.18 mV    1.66 / 1.63 mV    1.66 / 1.63 mV
+Same, at 1.25 times                             0.401 / 0.389%    0.296 / 0.292%    0.296 / 0.292%
+Worst cell of the partition, VSS / VDD          1.51 / 1.22 mV    1.51 / 1.22 mV    1.51 / 1.22 mV
+Lumped total, worst, VDD / VSS                  1.986 / 1.973%    1.888 / 1.868%    1.889 / 1.869%
+Spread total, worst, VDD / VSS                  1.548 / 1.616%    1.451 / 1.511%    1.447 / 1.513%
+Partition setup, SS / hold, FF (sign-off)       +0.23 / +15.8 ps  +2.46 / +16.3 ps  +2.46 / +16.3 ps
+Setup, SS, func / shift (ps)                    +0.23 / +7,700.2  +2.46 / +7,702.5  +2.46 / +7,702.5
+Hold, SS, func / shift                          +61.9 / +61.9 ps  +62.3 / +62.3 ps  +62.3 / +62.3 ps
+Hold, FF, func / shift                          +15.8 / +15.8 ps  +16.3 / +16.3 ps  +16.3 / +16.3 ps
+core_clk mean insertion, SS / FF (views)        225.9 / 138.2 ps  226.0 / 138.3 ps  226.0 / 138.3 ps
+core_clk port skew, SS / clock slew, TT         11.1 / 25.3 ps    10.4 / 23.4 ps    10.4 / 23.4 ps
+Global route overflow, partition                0                 0                 0
+Partition wire, router violations               170,006 um, 0     169,968 um, 0     169,968 um, 0
+DRC, LVS (sign-off)                             clean, pass       clean, pass       clean, pass
+Top setup, SS (sign-off)                        +30.0 ps          --                +23.5 ps
+Top hold, SS, func / shift (sign-off)           +13.2 / +13.2 ps  --                +6.4 / +8.1 ps
+Top hold, FF, func / shift (sign-off)           +0.7 / +0.7 ps    --                +3.8 / +3.9 ps
+Flat setup, SS                                  +22.4 ps          --                +25.8 ps
+Flat hold, FF, func / shift                     +1.1 / +0.4 ps    --                +7.1 / +5.8 ps
+core_clk insertion / skew, flat, SS             536.7 / 79.7 ps   --                552.8 / 91.1 ps
+axi_clk insertion / skew, flat, SS              519.1 / 42.4 ps   --                539.3 / 45.0 ps
+Top port skew, SS / clock slew, TT              47.6 / 42.6 ps    --                49.9 / 47.6 ps
+Top global route overflow                       0                 --                0
+Top wire, router violations                     732,886 um, 0     --                739,664 um, 0
+Top DRC, LVS (sign-off)                         clean, pass       --                clean, pass
+==============================================  ================  ================  ================
 
 The partition has the one clock, core_clk (scan_clk in the shift mode). The
 figures of P18 are from its full sign-off (SIGNOFF PASS, 29 checks with the
-function checks), and those of B03 from release 1.1's.
+function checks), those of B03 from release 1.1's and those of B04 from
+release 1.2's. The top's margins moved both ways between the two releases:
+hold at FF grew from 0.7 to 3.8 ps and flat hold from 0.4 to 5.8 ps, while
+core_clk's insertion and skew grew by 16.1 and 11.4 ps and the port skew
+stands 0.1 ps inside its 50 ps limit (section 7 and the README).
 
 The clock buffers' local peaks are not cleared. A buffer draws its current
 along the M1 and M2 rails to the nearest M5 strap, and the strap pitch in

@@ -49,4 +49,5 @@ B03    release sign-off         0 (+30.0)       0               +0.7 (FF)     0 
 T15    top sign-off, trial      --              --              -14.1 (FF)    0          0      170,843 die  H5, hold margins; shift miss
 T16    top sign-off, trial      0 (+21.3)       0               +1.9 (FF)     0          0      170,843 die  clock spacing; clock slew
 T17    top global route         --              --              --            0          --     170,843 die  leaf split, one net
+B04    release sign-off         0 (+23.5)       0               +3.8 (FF)     0          0      170,843 die  make signoff, release 1.2
 =====  =======================  ==============  ==============  ============  =========  =====  ===========  ===========================

@@ -4,6 +4,7 @@
     "rtl/tae_clock_gate.v",
     "rtl/tae_clock_divider.v",
     "rtl/tae_reset_sync.v",
+    "rtl/tae_synchronizer.v",
     "rtl/tae_pipeline.v",
     "rtl/tae_gated_pipeline.v",
 

@@ -531,19 +531,21 @@ module hoist_tae (
     // The candidate event and LAST_TIM follow tim_valid and tim_data after the
     // port enable, so a result that a core reset stops in u_tim_spine is not
     // reported. The port enable falls without a clock edge, so it is taken
-    // through two plain stages and the valid is delayed to match. The data is
+    // through a synchronizer and the valid is delayed to match. The data is
     // held until the next result, because the reset clears the east pipeline
     // before the AXI domain loads LAST_TIM.
-    reg  [1:0]  tim_port_open;
     reg  [1:0]  tim_pin_valid;
     reg  [31:0] tim_pin_data;
 
+    wire        tim_port_open;
     wire        tim_given;
     wire        tim_data_clk;
 
-    always @(posedge core_clk) begin
-        tim_port_open <= {tim_port_open[0], core_port_enable};
-    end
+    tae_synchronizer u_tim_port_sync (
+        .clk       (core_clk),
+        .level_in  (core_port_enable),
+        .level_out (tim_port_open)
+    );
 
     always @(posedge core_clk) begin
         if (!core_reset_n)
@@ -552,7 +554,7 @@ module hoist_tae (
             tim_pin_valid <= {tim_pin_valid[0], tim_valid_east};
     end
 
-    assign tim_given = tim_pin_valid[1] & tim_port_open[1];
+    assign tim_given = tim_pin_valid[1] & tim_port_open;
 
     tae_clock_gate u_tim_data_gate (
         .clk       (core_clk),
@@ -589,6 +591,7 @@ module hoist_tae (
         .clk               (axi_clk),
         .rst_n             (axi_reset_n),
         .scan_en           (scan_en),
+        .port_enable       (axi_port_enable),
         .core_port_enable  (core_port_enable),
         .s_axi_awvalid     (s_axi_awvalid),
         .s_axi_awready     (s_axi_awready_q),

@@ -6,6 +6,7 @@ module tae_axi_registers (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
+    input  wire        port_enable,
     input  wire        core_port_enable,
 
     input  wire        s_axi_awvalid,
@@ -86,22 +87,40 @@ module tae_axi_registers (
     localparam [3:0]  S_READ           = 4'd6;
     localparam [3:0]  S_WINDOW_WAIT    = 4'd7;
     localparam [3:0]  S_READ_RESPONSE  = 4'd8;
+    localparam [3:0]  S_WRITE_CONFIRM  = 4'd9;
+    localparam [3:0]  S_READ_CONFIRM   = 4'd10;
 
     // ------------------------------------------------------------------------
     // Core reset seen from the AXI domain
     // ------------------------------------------------------------------------
 
-    reg  core_enable_first;
-    reg  core_enable_second;
-
+    wire core_enable_synced;
     wire core_in_reset;
 
-    always @(posedge clk) begin
-        core_enable_first  <= core_port_enable;
-        core_enable_second <= core_enable_first;
-    end
+    tae_synchronizer u_core_enable_sync (
+        .clk       (clk),
+        .level_in  (core_port_enable),
+        .level_out (core_enable_synced)
+    );
 
-    assign core_in_reset = ~core_enable_second;
+    assign core_in_reset = ~core_enable_synced;
+
+    // ------------------------------------------------------------------------
+    // Port state at the handshake edge
+    // ------------------------------------------------------------------------
+
+    // An AXI reset closes the pins at once but reaches this logic only some
+    // edges later. A transaction therefore acts only when the port enable,
+    // sampled at its handshake edge, shows that the pins were open, and is
+    // dropped otherwise. The enable falls without a clock edge, so it is
+    // sampled through a synchronizer, which adds one cycle to every access.
+    wire port_open;
+
+    tae_synchronizer u_port_open_sync (
+        .clk       (clk),
+        .level_in  (port_enable),
+        .level_out (port_open)
+    );
 
     // ------------------------------------------------------------------------
     // Core events
@@ -173,7 +192,7 @@ module tae_axi_registers (
     wire [7:0]  n_sym_written;
     wire [3:0]  log2_written;
 
-    assign write_now        = (state == S_WRITE);
+    assign write_now        = (state == S_WRITE) & port_open;
     assign write_occ        = write_now & (write_word == ADDR_OCC_CFG);
     assign write_cinit0_s0  = write_now & (write_word == ADDR_CINIT0_S0);
     assign write_cinit0_s1  = write_now & (write_word == ADDR_CINIT0_S1);
@@ -412,11 +431,17 @@ module tae_axi_registers (
                 S_WRITE_ACCEPT: begin
                     s_axi_awready <= 1'b0;
                     s_axi_wready  <= 1'b0;
-                    state         <= S_WRITE;
+                    state         <= S_WRITE_CONFIRM;
+                end
+
+                S_WRITE_CONFIRM: begin
+                    state <= S_WRITE;
                 end
 
                 S_WRITE: begin
-                    if (write_bist & ~core_in_reset) begin
+                    if (!port_open) begin
+                        state <= S_IDLE;
+                    end else if (write_bist & ~core_in_reset) begin
                         bist_request <= 1'b1;
                         state        <= S_BIST_WAIT;
                     end else begin
@@ -441,11 +466,17 @@ module tae_axi_registers (
 
                 S_READ_ACCEPT: begin
                     s_axi_arready <= 1'b0;
-                    state         <= S_READ;
+                    state         <= S_READ_CONFIRM;
+                end
+
+                S_READ_CONFIRM: begin
+                    state <= S_READ;
                 end
 
                 S_READ: begin
-                    if (!read_window) begin
+                    if (!port_open) begin
+                        state <= S_IDLE;
+                    end else if (!read_window) begin
                         s_axi_rdata  <= register_value;
                         s_axi_rresp  <= RESP_OKAY;
                         s_axi_rvalid <= 1'b1;

@@ -64,13 +64,14 @@ module tae_reset_sync (
 
     assign reset_n = released;
 
-    // The synchronizer output falls without a clock edge. It only gates the
-    // handshake outputs of the domain, and every state register takes its
-    // reset from the plain stages. After a pulse shorter than a cycle the
-    // synchronizer releases before the plain stages have fallen, so every
-    // stage gates the ports, to keep them shut from the pulse until the logic
-    // has been reset and released. At power-on the stages hold no defined
-    // value while the clock is stopped.
+    // The synchronizer output falls without a clock edge. It gates the
+    // handshake outputs of the domain and reaches logic only through another
+    // synchronizer, and every state register takes its reset from the plain
+    // stages. After a pulse shorter than a cycle the synchronizer releases
+    // before the plain stages have fallen, so every stage gates the ports, to
+    // keep them shut from the pulse until the logic has been reset and
+    // released. At power-on the stages hold no defined value while the clock
+    // is stopped.
     assign port_enable = synced_n & hold_first & hold_second & released;
 
 endmodule

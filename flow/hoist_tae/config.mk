@@ -152,7 +152,8 @@ export TOP_SDC_FILE           = $(SDC_FILE)
 # Reports
 # ------------------------------------------------------------------------------
 
-# Every clock net routes at double spacing (pre_global_route.tcl).
+# Clock nets that drive buffers, inverters or partitions route at double
+# spacing, and the register leaf nets at the minimum (pre_global_route.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl

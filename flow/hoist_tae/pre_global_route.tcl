@@ -1,5 +1,5 @@
 # ==============================================================================
-# pre_global_route.tcl : every clock net of the top at double spacing
+# pre_global_route.tcl : double spacing for the non-leaf clock nets of the top
 # ==============================================================================
 
 # The tree builder gives its root nets a non-default rule of double spacing

@@ -419,10 +419,10 @@ The plan to clear the IR hot spots of release 1.1 and to add the
 edge-result interrupt as a functional ECO was reviewed, with the release's
 records, by a reviewer with no part in it (rows H1 to H7). The release
 itself was then examined against its own documents (rows F1 to F10), and
-the trial runs of this change added rows F11 and F12, and release 1.2's
-build row F13. Rows H3
-and H4 belong to the ECO and are entered with it. The rows of this change
-are listed in the following table.
+the trial runs of this change added rows F11 and F12, release 1.2's build
+row F13, and a protocol fault found in release 1.2 row F14. Rows H3 and H4
+belong to that ECO, which has not been made. The rows of this change are
+listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -616,3 +616,19 @@ are listed in the following table.
        balance that follows it may have padded the other branches, but
        neither was measured.
      - sign-off and flat timing of run B04
+   * - F14
+     - An AXI reset asserted between the edge that raises awready and
+       wready and the handshake edge closed the pins, but the register state
+       machine, which takes its reset three edges later, still performed
+       the write. A BIST_CTRL write started memory BIST with no owner, so
+       no done interrupt, a refused window read went to the core, and a
+       refused register write drove the configuration outputs and irq
+       until the reset cleared it.
+     - serious
+     - Fixed. The port enable passes a two-register synchronizer into the
+       AXI domain, and a transfer acts one cycle after its handshake only
+       if the enable was high at the handshake edge. Every access is one
+       axi_clk cycle longer.
+     - test=axi_reset: 18 trials (BIST_CTRL write, IRQ_ENABLE write and a
+       window read during BIST, reset in both core_clk cycles, held 1 to 6
+       edges) fail on release 1.2's RTL and pass on this RTL

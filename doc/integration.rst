@@ -172,9 +172,10 @@ Case                                         Rule
 ===========================================  ===============================================
 Pulse width                                  Any. The block stretches every reset to at
                                              least 16 cycles of the domain's clock.
-Release                                      The domain leaves reset within 24 cycles of its
-                                             own clock, and only then raises a ready output.
-                                             Sources wait for ready and count no cycles.
+Release                                      The domain leaves reset and raises its ready
+                                             outputs within the time that the interface
+                                             specification gives in section 1.2. Sources
+                                             wait for ready and count no cycles.
 Core reset, pilots and seeds                 The FFT and the preamble detector drop the
                                              occasion in progress and restart all eight
                                              pilot streams and the seed list at the same new
@@ -305,8 +306,9 @@ Step  Action                                                    Register
 3     Write 1 to start.                                         BIST_CTRL (0x0040) bit 0
 4     A refused request sets its status bit and interrupt,      BIST_STATUS (0x0044) bit 1,
       and changes nothing else. Return to step 1.               IRQ_STATUS (0x0024) bit 2
-5     Wait about 2,600 core_clk cycles. While BIST runs,        BIST_STATUS bit 0,
-      pil_ready and seed_ready are 0.                           STATUS bit 6
+5     Wait for the test time given in the interface             BIST_STATUS bit 0,
+      specification, section 5.4. While BIST runs, pil_ready    STATUS bit 6
+      and seed_ready are 0.
 6     At the end, the running bit falls and the done            BIST_STATUS bit 0,
       interrupt is set.                                         IRQ_STATUS bit 1
 7     Read the fail bits, then clear the interrupts by          BIST_STATUS bits 31:8,

@@ -46,7 +46,9 @@ outputs of its own ports low in the cycle in which it asserts, without waiting
 for a clock edge. Every reset of the logic lasts at least 16 cycles of the
 domain's clock, however short the pulse on the pin. When the pin is released,
 the domain leaves reset within 24 cycles of its own clock, and only then
-raises a ready output.
+raises a ready output; a transfer that waits at the release is taken within
+those 24 cycles. A transfer whose ready a reset pulls low before the
+handshake edge is not made and has no effect.
 
 The effect of each reset alone is shown in the following table.
 
@@ -58,7 +60,10 @@ est_valid, tim_valid        Forced low at once                             Unaff
 Candidate in progress       Aborted, no further est or tim beat            Completes with the configuration it started with
 Candidate queue             Emptied                                        Unaffected
 Pilot grids                 Emptied, partly filled occasions discarded     Unaffected
-Memory BIST in progress     Aborted, BIST_STATUS keeps its last fail bits  Completes; its done interrupt is lost
+Memory BIST in progress     Aborted with no done interrupt; BIST_STATUS    Completes; its done interrupt is lost
+                            keeps its last fail bits
+Profile memories            Keep their contents; the aborted candidate's   Unaffected
+                            slot may hold partial sums
 AXI ready and valid outs    Unaffected                                     Forced low at once
 CAND_COUNT                  Cleared                                        Cleared
 Other AXI registers         Keep their values                              Return to their reset values
@@ -97,10 +102,11 @@ symbol s. An occasion must hold exactly n_re = n_sym x symbols beats, and its
 last beat carries pil_last. Beats beyond RE 255 overwrite the start of the
 grid. An occasion whose pilots belong to no candidate must still be sent.
 
-A stream holds at most two occasions in the block: the one being searched
-and the one being filled. A beat that finds both grids full waits in the
-stream's buffer, and pil_ready falls until a grid is released. No beat is
-lost or duplicated.
+The block holds two occasions of a stream in its grids: the one being
+searched and the one being filled. When both grids are full, up to four
+further beats are taken into the stream's buffer, and pil_ready then falls
+until a grid is released. No beat is lost or duplicated. While a grid is
+free, stream p takes four beats in every 5 + 2 x (p mod 4) cycles.
 
 3. Seed input (west)
 ====================
@@ -132,6 +138,8 @@ The preamble detector ends each occasion's seed list with seed_last. An
 occasion with no preamble is sent as one seed with both empty and seed_last
 set. The queue holds 16 seeds, empty seeds included. A seed that finds the
 queue full waits, with seed_ready low, until the oldest candidate finishes.
+While the queue holds fewer than 16 seeds (STATUS[5:1]), a waiting seed is
+taken within 2 cycles, except in reset and during BIST.
 
 The k-th occasion of the seeds is bound to the k-th occasion of every pilot
 stream, counted from the end of the last core reset. Seeds may arrive before,
@@ -168,8 +176,12 @@ seeds included, takes the next slot modulo 16. Candidates leave in the order
 of their seeds. Empty seeds produce no output.
 
 Each candidate gives one tim_valid cycle and then n_re est beats, RE 0 first,
-in consecutive cycles. tim_valid is asserted in the same cycle as the first
-est beat or earlier, and after the previous candidate's est_last. est_last is
+in consecutive cycles. tim_valid is asserted 14 cycles before the first est
+beat, and after the previous candidate's est_last. A candidate gives
+tim_valid at most 32 x n_pass + 64 cycles after the latest of its seed and
+its occasion's last pilot beat being taken, the previous candidate's
+est_last and the end of BIST, where n_pass is the larger of n_re and 10.
+Each empty seed ahead of it adds up to 24 cycles. est_last is
 1 on RE n_re - 1. The format of est_data is that of pil_data, with antenna
 4p+a at bits 96p+24a+23 to 96p+24a.
 
@@ -181,6 +193,9 @@ The AXI port runs on axi_clk and is timed against axi_clk_out. Addresses are
 write (address and data both valid) and a read are pending in the same cycle,
 the write is performed first, so a read of the same register returns the
 newly written value. Every response is OKAY except those given in section 5.3.
+Every register access is answered within 16 axi_clk cycles of its handshake,
+and a window read within the bound of section 5.2. A write takes effect at
+the second axi_clk edge after its handshake.
 
 =================================  ======  ===============================
 Signal                             Dir     Description
@@ -214,21 +229,23 @@ as stated, and read back the stored value.
 Offset   Name          Type  Reset        Fields
 =======  ============  ====  ===========  ===================================================
 0x0000   ID            RO    0x54AE0001   Block identifier
-0x0004   OCC_CFG       RW    0x000C_0160  [7:0] n_sym, 1 to 192 (0 is stored as 1);
+0x0004   OCC_CFG       RW    0x000C_0160  [7:0] n_sym, 1 to 192 (0 is stored as 1,
+                                          a value above 192 as 192);
                                           [8] symbols: 0 one DMRS symbol, 1 two;
                                           [19:16] fft_log2, 8 to 12 (saturated)
 0x0008   CINIT0_S0     RW    0            [30:0] c_init of DMRS symbol 0, scid 0
 0x000C   CINIT0_S1     RW    0            [30:0] c_init of DMRS symbol 1, scid 0
 0x0010   CINIT1_S0     RW    0            [30:0] c_init of DMRS symbol 0, scid 1
 0x0014   CINIT1_S1     RW    0            [30:0] c_init of DMRS symbol 1, scid 1
-0x0020   STATUS        RO    0            [0] candidate in progress; [5:1] queue count;
+0x0020   STATUS        RO    0            [0] candidate in progress; [5:1] queue count,
+                                          the candidate in progress included;
                                           [6] BIST running; [7] core in reset
 0x0024   IRQ_STATUS    W1C   0            [0] candidate done; [1] BIST done; [2] BIST refused
 0x0028   IRQ_ENABLE    RW    0            [2:0] enables of the IRQ_STATUS bits
 0x002C   CAND_COUNT    RO    0            Timing results given since the later of the last
                                           core reset and the last AXI reset
 0x0030   LAST_TIM      RO    0            tim_data of the last timing result given
-0x0040   BIST_CTRL     WO    0            [0] write 1 to request memory BIST
+0x0040   BIST_CTRL     WO    0            [0] write 1 to request memory BIST; reads 0
 0x0044   BIST_STATUS   RO    0            [0] running; [1] last request refused;
                                           [31:8] fail bits, partition p at [8+3p+2:8+3p]
                                           as {profile, grid1, grid0}
@@ -236,8 +253,12 @@ Offset   Name          Type  Reset        Fields
 =======  ============  ====  ===========  ===================================================
 
 n_re = n_sym x (symbols + 1) must be 192 or less. A larger product is taken
-as it is, but REs beyond 255 are lost at ingest. irq is 1 while any bit of
-IRQ_STATUS AND IRQ_ENABLE is 1. A write of 1 to an IRQ_STATUS bit in the same
+as it is. Reserved bits read 0. A timing result at the tim pins, the end of
+BIST and a refusal show in the registers and on irq within 8 core_clk cycles
+of the tim_valid cycle or of pil_ready and seed_ready rising, and a refusal
+by the write's response. irq follows IRQ_STATUS and IRQ_ENABLE in the same
+cycle. A result given before the AXI domain has left reset is not counted
+and changes no bit or register. A write of 1 to an IRQ_STATUS bit in the same
 cycle as the event that sets it leaves it set.
 
 The core copies OCC_CFG and the four CINIT registers when it starts the first
@@ -256,9 +277,12 @@ OKAY and change nothing.
 
 A window read is served in the profile memory's free cycles, so it completes
 while the block searches. The read data is returned no later than 64 core_clk
-cycles after the address handshake. A window read that is outstanding when
-core_rst_n asserts, or that arrives while the core is in reset, completes with
-SLVERR (rresp = 2) and rdata = 0.
+cycles after the address handshake. While memory BIST runs, a window read
+waits for its end and is answered within 64 core_clk cycles after it. A
+window read that is outstanding when core_rst_n asserts, or that arrives
+while the core is in reset, completes with SLVERR (rresp = 2) and rdata = 0.
+A read whose response is launched within 4 core_clk cycles of the assertion
+may complete with OKAY and its data.
 
 5.3 Concurrent requests
 -----------------------
@@ -271,7 +295,10 @@ Case                                            Outcome
 ==============================================  ===================================================
 AXI write and read of one register together     The write is performed first and the read returns the new value
 Window read during a search                     Served within 64 cycles, search timing unchanged
-Window read across a core reset                 SLVERR, rdata = 0
+Window read during memory BIST                  Waits for the end of BIST, then returns the value
+                                                then stored (0)
+Window read across a core reset                 SLVERR, rdata = 0, or OKAY and its data if the
+                                                response is launched within 4 cycles (section 5.2)
 BIST request while the block is not idle        Refused: BIST_STATUS[1] and IRQ_STATUS[2] set,
                                                 nothing else changes (section 5.4)
 BIST request while BIST runs                    Ignored
@@ -290,10 +317,16 @@ Core reset before a result reaches tim_valid    The result is aborted with no ti
 A write of 1 to BIST_CTRL[0] starts a March C- test of all 24 memories at
 once, if the block is idle: no candidate in progress, an empty queue, no full
 grid and no occasion partly received or in flight on any stream. Otherwise the
-request is refused. While BIST runs, pil_ready and seed_ready are 0. When it
-ends, BIST_STATUS[0] falls, the fail bits show which memories failed, and
-IRQ_STATUS[1] is set. All grids are empty afterwards, and the profile memories
-hold zero. The test takes about 2,600 core_clk cycles.
+request is refused. A request is judged when it reaches the core, at most 8
+core_clk cycles after the write's handshake, and a candidate is in progress
+until its est_last beat. A request while the core is in reset starts nothing
+and is refused, except that one whose write handshake comes within 4 core_clk
+cycles of the assertion of core_rst_n may be dropped instead. While BIST
+runs, pil_ready and seed_ready are 0. When it ends, BIST_STATUS[0] falls, the
+fail bits show which memories failed, and IRQ_STATUS[1] is set. All grids are
+empty afterwards, and the profile memories hold zero. The test takes 2,581
+core_clk cycles from the write's handshake until pil_ready and seed_ready
+rise.
 
 6. Test ports (south)
 =====================

@@ -392,12 +392,15 @@ domain has sampled it.
 
 Each reset pin has a two-register synchronizer in its own domain, with
 asynchronous assertion and synchronous release, built from DFFASRHQNx1 cells
-that are kept out of the scan chains. Its output is used only to force the
-domain's handshake outputs low. Every register of the domain takes a
-synchronous reset from two further plain registers after the synchronizer,
-and a reset that crosses into the other domain passes two plain registers of
-that domain. This keeps an asynchronously falling signal away from every
-state register. The core reset is pipelined into each partition, with the
+that are kept out of the scan chains. Its output forces the domain's
+handshake outputs low. Every register of the domain takes a synchronous reset
+from two further plain registers after the synchronizer. Wherever the output
+itself is needed as a level, in the other domain or to tell the AXI registers
+whether the pins were open at a handshake edge, it passes a two-register
+synchronizer wrapper of the receiving domain. This keeps an asynchronously
+falling signal away from every state register. The AXI registers act on a
+transfer one cycle after its handshake, once that synchronizer shows the
+port open, so a transfer whose ready a reset pulled low is dropped. The core reset is pipelined into each partition, with the
 same depth for all eight.
 
 4.3 Modes

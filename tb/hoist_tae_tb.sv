@@ -25,6 +25,8 @@ module hoist_tae_tb;
   localparam int NEVER          = 32'h7fff_ffff;
   localparam int AXI_TIMEOUT    = 200;
   localparam int WINDOW_CYCLES  = 64;
+  localparam int WINDOW_SKEW    = 2;
+  localparam int BIST_READ_LEAD = 200;
   localparam int READY_CYCLES   = 28;
   localparam int BIST_CYCLES    = 2600;
   localparam int BIST_ACCESSES  = 10 * 256;
@@ -86,17 +88,17 @@ module hoist_tae_tb;
   wire            est_last;
   wire  [767:0]   est_data;
 
-  logic           s_axi_awvalid = 1'b0;
+  wire            s_axi_awvalid;
   wire            s_axi_awready;
   logic [15:0]    s_axi_awaddr  = '0;
-  logic           s_axi_wvalid  = 1'b0;
+  wire            s_axi_wvalid;
   wire            s_axi_wready;
   logic [31:0]    s_axi_wdata   = '0;
   logic [3:0]     s_axi_wstrb   = '0;
   wire            s_axi_bvalid;
   logic           s_axi_bready  = 1'b0;
   wire  [1:0]     s_axi_bresp;
-  logic           s_axi_arvalid = 1'b0;
+  wire            s_axi_arvalid;
   wire            s_axi_arready;
   logic [15:0]    s_axi_araddr  = '0;
   wire            s_axi_rvalid;
@@ -179,6 +181,18 @@ module hoist_tae_tb;
   assign core_rst_n = core_rst_edge_n & ~core_rst_cut;
   assign axi_rst_n  = axi_rst_edge_n & ~axi_rst_cut;
 
+  // AXI valids
+  // The master drops its valids with axi_rst_n, or only at the next axi_clk
+  // edge while master_sync_reset is set.
+  logic master_awvalid    = 1'b0;
+  logic master_wvalid     = 1'b0;
+  logic master_arvalid    = 1'b0;
+  bit   master_sync_reset = 1'b0;
+
+  assign s_axi_awvalid = master_awvalid & (axi_rst_n | master_sync_reset);
+  assign s_axi_wvalid  = master_wvalid & (axi_rst_n | master_sync_reset);
+  assign s_axi_arvalid = master_arvalid & (axi_rst_n | master_sync_reset);
+
   // Next values of the input pins
   logic [7:0]     next_pil_valid  = '0;
   logic [7:0]     next_pil_last   = '0;
@@ -196,9 +210,10 @@ module hoist_tae_tb;
   logic [15:0]    next_araddr     = '0;
   logic           next_rready     = 1'b0;
 
-  // Input pins change only in these two blocks. Verilator lets a flop of the
-  // design see a nonblocking assignment that a suspended process makes on the
-  // same edge, so the processes set next_* and these blocks copy them.
+  // Input pins change only in these two blocks, and the AXI valids also
+  // through the reset gate above. Verilator lets a flop of the design see a
+  // nonblocking assignment that a suspended process makes on the same edge,
+  // so the processes set next_* and these blocks copy them.
   always @(posedge core_clk) begin
     core_cycle      <= core_cycle + 1;
     core_rst_edge_n <= next_core_rst_n;
@@ -212,16 +227,16 @@ module hoist_tae_tb;
   end
 
   always @(posedge axi_clk_out) begin
-    axi_edge      <= axi_edge + 1;
-    s_axi_awvalid <= next_awvalid;
-    s_axi_awaddr  <= next_awaddr;
-    s_axi_wvalid  <= next_wvalid;
-    s_axi_wdata   <= next_wdata;
-    s_axi_wstrb   <= next_wstrb;
-    s_axi_bready  <= next_bready;
-    s_axi_arvalid <= next_arvalid;
-    s_axi_araddr  <= next_araddr;
-    s_axi_rready  <= next_rready;
+    axi_edge       <= axi_edge + 1;
+    master_awvalid <= next_awvalid;
+    s_axi_awaddr   <= next_awaddr;
+    master_wvalid  <= next_wvalid;
+    s_axi_wdata    <= next_wdata;
+    s_axi_wstrb    <= next_wstrb;
+    s_axi_bready   <= next_bready;
+    master_arvalid <= next_arvalid;
+    s_axi_araddr   <= next_araddr;
+    s_axi_rready   <= next_rready;
   end
 
   // axi_clk_out's waveform (interface specification, section 1.1): it rises on
@@ -1652,6 +1667,377 @@ module hoist_tae_tb;
     reg_expect(REG_CAND_COUNT, 32'h1, "CAND_COUNT after one result since the AXI reset");
     reg_expect(REG_LAST_TIM, case_tims[n_tims - 1], "LAST_TIM after one result since the AXI reset");
     reg_expect(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS after one result since the AXI reset");
+    test_axi_refused();
+  endtask
+
+  // Transfers refused by an AXI reset at the handshake edge
+  wire     core_ready         = &pil_ready & seed_ready;
+  realtime address_taken_time = 0.0;
+  realtime data_taken_time    = 0.0;
+  realtime read_taken_time    = 0.0;
+  realtime rvalid_rise_time   = 0.0;
+  realtime ready_rise_time    = 0.0;
+  bit      watch_ready_high   = 1'b0;
+  int      ready_low_cycles   = 0;
+  int      ready_low_first    = NEVER;
+  bit      watch_irq_low      = 1'b0;
+  int      irq_high_cycles    = 0;
+  int      irq_high_first     = NEVER;
+  int      refused_trials     = 0;
+  int      refused_failed     = 0;
+
+  always @(posedge axi_clk_out) begin
+    if (s_axi_awvalid && s_axi_awready)
+      address_taken_time = $realtime;
+    if (s_axi_wvalid && s_axi_wready)
+      data_taken_time = $realtime;
+    if (s_axi_arvalid && s_axi_arready)
+      read_taken_time = $realtime;
+  end
+
+  always @(posedge s_axi_rvalid)
+    rvalid_rise_time = $realtime;
+
+  always @(posedge core_ready)
+    ready_rise_time = $realtime;
+
+  always @(posedge core_clk) begin
+    if (watch_ready_high && core_ready !== 1'b1) begin
+      if (ready_low_cycles == 0)
+        ready_low_first = core_cycle;
+      ready_low_cycles++;
+    end
+    if (watch_irq_low && irq !== 1'b0) begin
+      if (irq_high_cycles == 0)
+        irq_high_first = core_cycle;
+      irq_high_cycles++;
+    end
+  end
+
+  function automatic int cycles_between(realtime from_time, realtime to_time);
+    return int'((to_time - from_time) / period_ns);
+  endfunction
+
+  // The transfer is presented until its ready shows at the pins. Then
+  // axi_rst_n falls a quarter period into core cycle `position` (0 or 1) of
+  // the axi_clk cycle before the handshake edge, and stays low over `hold`
+  // rising edges of axi_clk. With late_valids the master drops its valids
+  // only at the next edge, as a master with a synchronous reset would, so
+  // they are still high at an edge where the ready is already low.
+  task automatic refuse_transfer(input bit do_write, input logic [15:0] address, input logic [31:0] data,
+                                 input int position, input int hold, input bit late_valids,
+                                 input string trial, output int open_edge);
+    int reset_axi_edge;
+    bit opened;
+
+    // Valids from edge 0
+    master_sync_reset = late_valids;
+    @(posedge axi_clk_out);
+    #(0.5 * period_ns);
+    if (do_write) begin
+      next_awaddr  = address;
+      next_awvalid = 1'b1;
+      next_wdata   = data;
+      next_wstrb   = 4'hF;
+      next_wvalid  = 1'b1;
+    end
+    else begin
+      next_araddr  = address;
+      next_arvalid = 1'b1;
+    end
+    @(posedge axi_clk_out);
+
+    // Ready at the pins
+    open_edge = 0;
+    forever begin
+      #(0.1 * period_ns);
+      opened = do_write ? (s_axi_awready || s_axi_wready) : s_axi_arready;
+      if (opened || open_edge >= AXI_TIMEOUT)
+        break;
+      @(posedge axi_clk_out);
+      open_edge++;
+    end
+    if (!opened) begin
+      fail($sformatf("%s: no ready within %0d axi_clk edges", trial, AXI_TIMEOUT));
+      next_awvalid = 1'b0;
+      next_wvalid = 1'b0;
+      next_arvalid = 1'b0;
+      @(posedge axi_clk_out);
+      master_sync_reset = 1'b0;
+      return;
+    end
+    if (do_write && !(s_axi_awready && s_axi_wready))
+      fail($sformatf("%s: awready %0d and wready %0d after edge %0d, the trial needs both",
+                     trial, s_axi_awready, s_axi_wready, open_edge));
+
+    // Reset before the handshake edge
+    reset_axi_edge = axi_edge;
+    #((0.15 + position) * period_ns);
+    if (axi_edge != reset_axi_edge || !(do_write ? (s_axi_awready && s_axi_wready) : s_axi_arready))
+      fail($sformatf("%s: the ready fell or axi_clk rose before the reset", trial));
+    axi_rst_cut = 1'b1;
+    next_axi_rst_n = 1'b0;
+    next_awvalid = 1'b0;
+    next_wvalid = 1'b0;
+    next_arvalid = 1'b0;
+    #(0.1 * period_ns);
+    check_axi_outputs_low({trial, ", just after axi_rst_n fell"});
+
+    // No handshake at the edge after the reset
+    @(posedge axi_clk_out);
+    if ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready))
+      fail($sformatf("%s: handshake at the first edge after the reset (awready %0d, wready %0d, arready %0d)",
+                     trial, s_axi_awready, s_axi_wready, s_axi_arready));
+
+    // Hold and release
+    forever begin
+      #(0.1 * period_ns);
+      check_axi_outputs_low({trial, ", during the AXI reset"});
+      if (axi_edge - reset_axi_edge >= hold)
+        break;
+      @(posedge core_clk);
+    end
+    #(0.15 * period_ns);
+    axi_rst_cut = 1'b0;
+    next_axi_rst_n = 1'b1;
+    master_sync_reset = 1'b0;
+    mark_progress();
+  endtask
+
+  // BIST request on an idle block, seen at the ready pins
+  task automatic start_bist(input string trial, output realtime taken_time);
+    int cycles;
+    if (core_ready !== 1'b1)
+      fail($sformatf("%s: pil_ready %02h and seed_ready %0d before the BIST request, the block is not idle",
+                     trial, pil_ready, seed_ready));
+    reg_write(REG_BIST_CTRL, 32'h1);
+    taken_time = (address_taken_time > data_taken_time) ? address_taken_time : data_taken_time;
+    cycles = 0;
+    while (core_ready === 1'b1 && cycles < 16) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (core_ready === 1'b1)
+      fail($sformatf("%s: pil_ready and seed_ready still high 16 cycles after the BIST request", trial));
+  endtask
+
+  // End of BIST at the ready pins, then its status; duration counts from the write's handshake
+  task automatic finish_bist(input string trial, input realtime taken_time, output int duration,
+                             output logic [31:0] irq_status);
+    logic [31:0] status;
+    int          cycles;
+    cycles = 0;
+    while (core_ready !== 1'b1 && cycles < 2 * BIST_CYCLES) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    mark_progress();
+    duration = cycles_between(taken_time, ready_rise_time);
+    if (core_ready !== 1'b1 || duration < BIST_ACCESSES || duration > 2 * BIST_CYCLES)
+      fail($sformatf("%s: pil_ready and seed_ready back %0d cycles after the BIST request, expected about %0d",
+                     trial, duration, BIST_CYCLES));
+    wait_cycles(STATUS_SKEW);
+    reg_read(REG_BIST_STATUS, status);
+    if (status !== 32'h0)
+      fail($sformatf("%s: BIST_STATUS %08h after BIST, expected 00000000", trial, status));
+    reg_read(REG_IRQ_STATUS, irq_status);
+    reg_write(REG_IRQ_STATUS, irq_status);
+  endtask
+
+  function automatic string trial_name(string transfer, int position, int hold, bit late_valids);
+    string drop;
+    if (late_valids)
+      drop = "at the next edge";
+    else
+      drop = "with the reset";
+    return $sformatf("%s refused in core cycle %0d, reset over %0d edges, valids dropped %s",
+                     transfer, position, hold, drop);
+  endfunction
+
+  function automatic void close_trial(string text, int failures_before);
+    note($sformatf("%s: %s", text, fail_count != failures_before ? "FAILED" : "passed"));
+    refused_trials++;
+    if (fail_count != failures_before)
+      refused_failed++;
+  endfunction
+
+  // Refused BIST_CTRL write: had it been taken, BIST would run and pil_ready
+  // and seed_ready would fall for its whole length
+  task automatic refused_bist_write(input int position, input int hold, input bit late_valids);
+    string       trial;
+    int          failures_before;
+    int          open_edge;
+    int          duration;
+    realtime     taken_time;
+    logic [31:0] bist_status;
+    logic [31:0] status;
+    logic [31:0] irq_status;
+
+    trial = trial_name("BIST_CTRL write", position, hold, late_valids);
+    failures_before = fail_count;
+    if (core_ready !== 1'b1)
+      fail($sformatf("%s: pil_ready %02h and seed_ready %0d before the trial, the block is not idle",
+                     trial, pil_ready, seed_ready));
+    ready_low_cycles = 0;
+    watch_ready_high = 1'b1;
+    refuse_transfer(1'b1, REG_BIST_CTRL, 32'h1, position, hold, late_valids, trial, open_edge);
+
+    // Nothing started
+    reg_read(REG_BIST_STATUS, bist_status);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_IRQ_STATUS, irq_status);
+    watch_ready_high = 1'b0;
+    if (bist_status[0] !== 1'b0)
+      fail($sformatf("%s: BIST_STATUS %08h, bit 0 expected 0", trial, bist_status));
+    if (status[6] !== 1'b0)
+      fail($sformatf("%s: STATUS %08h, bit 6 expected 0", trial, status));
+    if (irq_status !== 32'h0)
+      fail($sformatf("%s: IRQ_STATUS %08h after the AXI reset, expected 00000000", trial, irq_status));
+    if (ready_low_cycles != 0)
+      fail($sformatf("%s: pil_ready or seed_ready low for %0d cycles from cycle %0d", trial,
+                     ready_low_cycles, ready_low_first));
+
+    // An ordinary request afterwards
+    start_bist(trial, taken_time);
+    finish_bist(trial, taken_time, duration, irq_status);
+    if (irq_status[1] !== 1'b1)
+      fail($sformatf("%s: IRQ_STATUS %08h after the next BIST, bit 1 expected 1", trial, irq_status));
+    close_trial($sformatf("%s: ready after edge %0d, BIST_STATUS %08h, STATUS %08h, ready pins low for %0d cycles, next BIST %0d cycles from its handshake to the ready pins, IRQ_STATUS %08h",
+                          trial, open_edge, bist_status, status, ready_low_cycles, duration, irq_status),
+                failures_before);
+  endtask
+
+  // Refused IRQ_ENABLE write: had it been taken, irq would rise with the
+  // IRQ_STATUS bit already set, until the AXI reset clears both registers
+  task automatic refused_register_write(input int position, input int hold, input bit late_valids);
+    string       trial;
+    int          failures_before;
+    int          open_edge;
+    logic [31:0] irq_status;
+    logic [31:0] enable;
+
+    trial = trial_name("IRQ_ENABLE write", position, hold, late_valids);
+    failures_before = fail_count;
+
+    // IRQ_STATUS[2] from a request refused in core reset
+    @(posedge core_clk);
+    #(0.25 * period_ns);
+    core_rst_cut = 1'b1;
+    wait_cycles(STATUS_SKEW);
+    reg_write(REG_BIST_CTRL, 32'h1);
+    reg_read(REG_IRQ_STATUS, irq_status);
+    @(posedge core_clk);
+    #(0.25 * period_ns);
+    core_rst_cut = 1'b0;
+    wait_cycles(READY_CYCLES);
+    if (irq_status !== 32'h4)
+      fail($sformatf("%s: IRQ_STATUS %08h after a BIST request in core reset, expected 00000004", trial, irq_status));
+    check_irq(1'b0, {trial, ", IRQ_ENABLE 0"});
+
+    irq_high_cycles = 0;
+    watch_irq_low = 1'b1;
+    refuse_transfer(1'b1, REG_IRQ_ENABLE, 32'h7, position, hold, late_valids, trial, open_edge);
+    reg_read(REG_IRQ_ENABLE, enable);
+    reg_read(REG_IRQ_STATUS, irq_status);
+    check_irq(1'b0, {trial, ", after the AXI reset"});
+    watch_irq_low = 1'b0;
+    if (enable !== 32'h0)
+      fail($sformatf("%s: IRQ_ENABLE %08h after the AXI reset, expected 00000000", trial, enable));
+    if (irq_status !== 32'h0)
+      fail($sformatf("%s: IRQ_STATUS %08h after the AXI reset, expected 00000000", trial, irq_status));
+    if (irq_high_cycles != 0)
+      fail($sformatf("%s: irq high for %0d cycles from cycle %0d", trial, irq_high_cycles, irq_high_first));
+    close_trial($sformatf("%s: ready after edge %0d, irq high for %0d cycles, then IRQ_ENABLE %08h and IRQ_STATUS %08h",
+                          trial, open_edge, irq_high_cycles, enable, irq_status),
+                failures_before);
+  endtask
+
+  // Window read during BIST, answered after its end. Returns the cycles from
+  // the rise of the ready pins at the end of BIST to rvalid. The read is
+  // issued BIST_READ_LEAD cycles before the shortest BIST can end, so that
+  // its wait stays within the master's timeout.
+  task automatic bist_window_read(input string trial, input realtime bist_taken_time, input int partition,
+                                  input int slot, input int point, output int answer_cycles);
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          latency;
+    while ($realtime < bist_taken_time + (BIST_ACCESSES - BIST_READ_LEAD) * period_ns)
+      @(posedge core_clk);
+    axi_read(window_address(partition, slot, point), data, response, latency);
+    answer_cycles = cycles_between(ready_rise_time, rvalid_rise_time);
+    if (ready_rise_time < read_taken_time)
+      fail($sformatf("%s: window read taken after the end of BIST", trial));
+    if (response !== OKAY || data !== 32'h0)
+      fail($sformatf("%s: window read during BIST gave %08h, rresp %0d, expected 0 and OKAY", trial, data, response));
+    if (answer_cycles < 0 || answer_cycles > WINDOW_CYCLES)
+      fail($sformatf("%s: window read answered %0d cycles after the end of BIST, at most %0d allowed",
+                     trial, answer_cycles, WINDOW_CYCLES));
+  endtask
+
+  // Refused window read during BIST: had it been taken, it would wait in the
+  // core for the end of BIST ahead of the next read and delay its answer
+  task automatic refused_window_read(input int position, input int hold, input bit late_valids, input int reference);
+    string       trial;
+    int          failures_before;
+    int          open_edge;
+    int          duration;
+    int          answer_cycles;
+    realtime     taken_time;
+    logic [31:0] status;
+    logic [31:0] irq_status;
+
+    trial = trial_name("window read", position, hold, late_valids);
+    failures_before = fail_count;
+    start_bist(trial, taken_time);
+    refuse_transfer(1'b0, window_address(hold % 8, 2 * hold, 31 - hold), 32'h0, position, hold, late_valids,
+                    trial, open_edge);
+    reg_read(REG_BIST_STATUS, status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("%s: BIST_STATUS %08h once the AXI domain left reset, BIST expected to run", trial, status));
+    bist_window_read(trial, taken_time, 7 - hold % 8, 15 - hold, hold, answer_cycles);
+    if (answer_cycles > reference + WINDOW_SKEW || answer_cycles < reference - WINDOW_SKEW)
+      fail($sformatf("%s: window read answered %0d cycles after the end of BIST, %0d with no refused read",
+                     trial, answer_cycles, reference));
+    finish_bist(trial, taken_time, duration, irq_status);
+    close_trial($sformatf("%s: ready after edge %0d, next window read answered %0d cycles after the end of BIST (reference %0d), IRQ_STATUS %08h",
+                          trial, open_edge, answer_cycles, reference, irq_status),
+                failures_before);
+  endtask
+
+  task automatic test_axi_refused();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          latency;
+    int          duration;
+    int          reference;
+    realtime     taken_time;
+    logic [31:0] irq_status;
+
+    // Window read on an idle block
+    axi_read(window_address(1, 2, 3), data, response, latency);
+    latency = cycles_between(read_taken_time, rvalid_rise_time);
+    if (response !== OKAY || latency > WINDOW_CYCLES)
+      fail($sformatf("window read on an idle block: rresp %0d, rvalid %0d cycles after the address handshake",
+                     response, latency));
+    note($sformatf("idle window read: rvalid %0d cycles after the address handshake", latency));
+
+    // Window read held by BIST, with no refused read before it
+    start_bist("reference", taken_time);
+    bist_window_read("reference", taken_time, 4, 9, 17, reference);
+    finish_bist("reference", taken_time, duration, irq_status);
+    if (irq_status[1] !== 1'b1)
+      fail($sformatf("reference: IRQ_STATUS %08h after BIST, bit 1 expected 1", irq_status));
+    note($sformatf("reference: BIST %0d cycles from the write's handshake to the ready pins, window read answered %0d cycles after its end",
+                   duration, reference));
+
+    // Both core cycles and both master resets, AXI reset over 1 to 6 edges
+    for (int trial = 0; trial < 6; trial++)
+      refused_bist_write(trial % 2, trial + 1, trial / 2 != 1);
+    for (int trial = 0; trial < 6; trial++)
+      refused_register_write((trial + 1) % 2, trial + 1, trial / 2 != 1);
+    for (int trial = 0; trial < 6; trial++)
+      refused_window_read(trial % 2, 6 - trial, trial / 2 != 1, reference);
+    note($sformatf("refused transfers: %0d of %0d trials failed", refused_failed, refused_trials));
   endtask
 
   // Pilot and seed ready, watched from traffic start

@@ -41,6 +41,9 @@ module hoist_tae_tb;
   localparam int TIM_STAGES     = 2;
   localparam int ABORT_FIRST    = -5;
   localparam int ABORT_LAST     = 3;
+  localparam int AXI_DIVIDE     = 2;
+  localparam int RESET_MIN      = 16;
+  localparam int RELEASE_MAX    = 24;
 
   localparam logic [15:0] REG_ID          = 16'h0000;
   localparam logic [15:0] REG_OCC_CFG     = 16'h0004;
@@ -263,6 +266,49 @@ module hoist_tae_tb;
         ($realtime - axi_rise_time > 0.51 * period_ns || $realtime - axi_rise_time < 0.49 * period_ns))
       fail($sformatf("axi_clk_out was high for %0.3f ns, not half a core_clk period",
                      $realtime - axi_rise_time));
+
+  // Reset pin edges, first ready and first handshakes
+  wire     core_any_ready     = |pil_ready | seed_ready;
+  realtime core_rst_fall_time = 0.0;
+  realtime core_rst_rise_time = 0.0;
+  realtime axi_rst_fall_time  = 0.0;
+  realtime axi_rst_rise_time  = 0.0;
+  realtime first_ready_time   = 0.0;
+  realtime first_seed_time    = 0.0;
+  realtime first_pilot_time [STREAMS];
+  realtime first_read_time    = 0.0;
+
+  always @(negedge core_rst_n) core_rst_fall_time = $realtime;
+  always @(posedge core_rst_n) core_rst_rise_time = $realtime;
+  always @(negedge axi_rst_n)  axi_rst_fall_time  = $realtime;
+  always @(posedge axi_rst_n)  axi_rst_rise_time  = $realtime;
+
+  always @(posedge core_any_ready)
+    if (first_ready_time <= core_rst_fall_time)
+      first_ready_time = $realtime;
+
+  always @(posedge core_clk) begin
+    if (seed_valid && seed_ready && first_seed_time <= core_rst_rise_time)
+      first_seed_time = $realtime;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (pil_valid[stream] && pil_ready[stream] && first_pilot_time[stream] <= core_rst_rise_time)
+        first_pilot_time[stream] = $realtime;
+    end
+  end
+
+  always @(posedge axi_clk_out)
+    if (s_axi_arvalid && s_axi_arready && first_read_time <= axi_rst_rise_time)
+      first_read_time = $realtime;
+
+  // Rising edges of a clock of period divide x period_ns after from_time, up
+  // to and including the edge at to_time, or NEVER if to_time is not later.
+  // An edge at from_time is not counted, because a pin released on an edge
+  // (through next_*_rst_n) is first seen by the design at the next one.
+  function automatic int edges_between(realtime from_time, realtime to_time, int divide);
+    if (to_time <= from_time)
+      return NEVER;
+    return int'($ceil((to_time - from_time) / (divide * period_ns) - 0.01));
+  endfunction
 
   // ==========================================================================
   // Verdict
@@ -1284,6 +1330,9 @@ module hoist_tae_tb;
     int          results_total;
     int          cycles;
     int          edges;
+    int          seed_edges;
+    int          beat_edges;
+    int          pilot_edges;
     logic [31:0] occ_cfg;
 
     begin_case("occasions");
@@ -1348,12 +1397,25 @@ module hoist_tae_tb;
     if (edges < cycles / 2 - 1)
       fail($sformatf("axi_clk_out rose %0d times in %0d cycles of core reset", edges, cycles));
     wait_cycles(READY_CYCLES);
-    if (seeds_taken == 0)
+    seed_edges = edges_between(core_rst_rise_time, first_seed_time, 1);
+    if (seed_edges == NEVER)
       fail($sformatf("no seed taken %0d cycles after the core reset", READY_CYCLES));
+    else if (seed_edges > RELEASE_MAX)
+      fail($sformatf("seed waiting at the core reset release taken at core_clk edge %0d after core_rst_n rose, at most %0d allowed",
+                     seed_edges, RELEASE_MAX));
+    pilot_edges = 0;
     for (int stream = 0; stream < STREAMS; stream++) begin
-      if (pilots_taken[stream] == 0)
+      beat_edges = edges_between(core_rst_rise_time, first_pilot_time[stream], 1);
+      if (beat_edges == NEVER)
         fail($sformatf("no pilot beat taken on stream %0d %0d cycles after the core reset", stream, READY_CYCLES));
+      else if (beat_edges > RELEASE_MAX)
+        fail($sformatf("pilot beat waiting at the core reset release taken on stream %0d at core_clk edge %0d after core_rst_n rose, at most %0d allowed",
+                       stream, beat_edges, RELEASE_MAX));
+      if (beat_edges != NEVER && beat_edges > pilot_edges)
+        pilot_edges = beat_edges;
     end
+    note($sformatf("core reset release: first seed taken at core_clk edge %0d after core_rst_n rose, first pilot beats by edge %0d",
+                   seed_edges, pilot_edges));
     wait_results();
     reg_expect(REG_CAND_COUNT, n_tims, "CAND_COUNT after the core reset and case short");
     reg_expect(REG_LAST_TIM, case_tims[n_tims - 1], "LAST_TIM after case short");
@@ -1492,6 +1554,7 @@ module hoist_tae_tb;
     logic [31:0] data;
     int          busy_reads;
     int          pulse_edges;
+    int          ready_edges;
 
     // Short pulse while candidate 0 of case mixed leaves. The pin stays low
     // over only a few rising edges, so the internal reset is shorter than the
@@ -1520,8 +1583,16 @@ module hoist_tae_tb;
     note($sformatf("core reset pulse over %0d edges, released at cycle %0d, after %0d est beats of candidate 0 of case mixed",
                    pulse_edges, core_cycle, PULSE_ESTS));
 
-    // Nothing more of the aborted candidate
+    // Nothing more of the aborted candidate, and no ready before the internal reset ends
     wait_cycles(PULSE_QUIET);
+    ready_edges = edges_between(core_rst_fall_time, first_ready_time, 1);
+    note($sformatf("core reset pulse: first pil_ready or seed_ready rise at core_clk edge %0d after core_rst_n fell",
+                   ready_edges));
+    if (ready_edges < RESET_MIN)
+      fail($sformatf("pil_ready or seed_ready rose at core_clk edge %0d after a core reset pulse fell, the reset lasts at least %0d cycles",
+                     ready_edges, RESET_MIN));
+    if (ready_edges == NEVER)
+      fail($sformatf("neither pil_ready nor seed_ready rose within %0d cycles of the core reset pulse", PULSE_QUIET));
     reg_expect(REG_CAND_COUNT, 32'h0, "CAND_COUNT after the core reset pulse");
     reg_expect(REG_STATUS, 32'h0, "STATUS after the core reset pulse");
 
@@ -1589,6 +1660,8 @@ module hoist_tae_tb;
     int          release_cycle;
     int          reset_axi_edge;
     int          edges;
+    int          from_fall;
+    int          from_rise;
     logic [31:0] data;
     logic [1:0]  response;
     int          latency;
@@ -1616,12 +1689,18 @@ module hoist_tae_tb;
     if (edges < 19)
       fail($sformatf("axi_clk_out rose %0d times in 40 cycles of AXI reset", edges));
 
-    // Release half-way through an axi_clk cycle, read at the next rising edge
+    // Release at an axi_clk edge, which still samples the reset, then read
     @(posedge axi_clk_out);
     @(posedge core_clk);
     axi_rst_cut = 1'b0;
     next_axi_rst_n = 1'b1;
     axi_read(REG_OCC_CFG, data, response, latency);
+    from_rise = edges_between(axi_rst_rise_time, first_read_time, AXI_DIVIDE);
+    note($sformatf("long AXI reset: read waiting at the release taken at axi_clk edge %0d after axi_rst_n rose",
+                   from_rise));
+    if (from_rise > RELEASE_MAX)
+      fail($sformatf("read waiting at the AXI reset release taken at axi_clk edge %0d after axi_rst_n rose, at most %0d allowed",
+                     from_rise, RELEASE_MAX));
     if (response !== OKAY || data !== OCC_CFG_RESET)
       fail($sformatf("first read after the AXI reset: OCC_CFG %08h rresp %0d, expected %08h and OKAY",
                      data, response, OCC_CFG_RESET));
@@ -1631,7 +1710,7 @@ module hoist_tae_tb;
     wait_results();
 
     // A pulse shorter than one axi_clk cycle still holds the AXI logic in
-    // reset for at least 16 of its cycles, so no access completes earlier
+    // reset for at least RESET_MIN of its cycles
     @(posedge axi_clk_out);
     #(0.5 * period_ns);
     axi_rst_cut = 1'b1;
@@ -1640,9 +1719,16 @@ module hoist_tae_tb;
     axi_rst_cut = 1'b0;
     axi_read(REG_OCC_CFG, data, response, latency);
     edges = axi_edge - reset_axi_edge;
-    note($sformatf("read after a short AXI reset pulse done %0d axi_clk edges after the pulse", edges));
-    if (edges < 16)
-      fail($sformatf("read done %0d axi_clk edges after a short AXI reset pulse, the reset lasts at least 16", edges));
+    from_fall = edges_between(axi_rst_fall_time, first_read_time, AXI_DIVIDE);
+    from_rise = edges_between(axi_rst_rise_time, first_read_time, AXI_DIVIDE);
+    note($sformatf("short AXI reset pulse: read taken at axi_clk edge %0d after axi_rst_n fell and %0d after it rose, done by edge %0d",
+                   from_fall, from_rise, edges));
+    if (from_fall < RESET_MIN)
+      fail($sformatf("read taken at axi_clk edge %0d after a short AXI reset pulse fell, the reset lasts at least %0d cycles",
+                     from_fall, RESET_MIN));
+    if (from_rise > RELEASE_MAX)
+      fail($sformatf("read waiting at a short AXI reset pulse taken at axi_clk edge %0d after its release, at most %0d allowed",
+                     from_rise, RELEASE_MAX));
     if (response !== OKAY || data !== OCC_CFG_RESET)
       fail($sformatf("read after a short AXI reset pulse: OCC_CFG %08h rresp %0d", data, response));
 

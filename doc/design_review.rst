@@ -625,10 +625,11 @@ listed in the following table.
        refused register write drove the configuration outputs and irq
        until the reset cleared it.
      - serious
-     - Fixed. The port enable passes a two-register synchronizer into the
-       AXI domain, and a transfer acts one cycle after its handshake only
-       if the enable was high at the handshake edge. Every access is one
-       axi_clk cycle longer.
+     - Fixed in the RTL, not yet laid out (run B05 stopped in the top's
+       second ECO round). The port enable passes a two-register
+       synchronizer into the AXI domain, and a transfer acts one cycle
+       after its handshake only if the enable was high at the handshake
+       edge. Every access is one axi_clk cycle longer.
      - test=axi_reset: 18 trials (BIST_CTRL write, IRQ_ENABLE write and a
        window read during BIST, reset in both core_clk cycles, held 1 to 6
        edges) fail on release 1.2's RTL and pass on this RTL

@@ -23,7 +23,7 @@ tae_partition,excepted_endpoints,0
 tae_partition,exceptions,4
 tae_partition,hold_slack_ns,0.016296
 tae_partition,period_ns,1
-tae_partition,power_mw,39.7799
+tae_partition,power_mw,39.7788
 tae_partition,setup_slack_ns,0.002458
 tae_partition,synth_cells,37694
 tae_partition,timed_endpoints,16258

@@ -420,7 +420,8 @@ edge-result interrupt as a functional ECO was reviewed, with the release's
 records, by a reviewer with no part in it (rows H1 to H7). The release
 itself was then examined against its own documents (rows F1 to F10), and
 the trial runs of this change added rows F11 and F12, release 1.2's build
-row F13, and a protocol fault found in release 1.2 row F14. Rows H3 and H4
+row F13, a protocol fault found in release 1.2 row F14, and the layout of
+its mend row F15. Rows H3 and H4
 belong to that ECO, which has not been made. The rows of this change are
 listed in the following table.
 
@@ -633,3 +634,21 @@ listed in the following table.
      - test=axi_reset: 18 trials (BIST_CTRL write, IRQ_ENABLE write and a
        window read during BIST, reset in both core_clk cycles, held 1 to 6
        edges) fail on release 1.2's RTL and pass on this RTL
+   * - F15
+     - In the top's second ECO round of run B05, the incremental global
+       route of the first session (105 hold buffers of the shift mode,
+       6,215 nets to route again) stayed in maze routing for over 60
+       minutes, twice, and was stopped. A full global route of that
+       session's database ended with 15 gcells one track over after 30
+       extra iterations, at the west edge beside the pil_data input
+       buffers, where about 930 hold buffers stand within 25 by 50 um.
+     - moderate
+     - Held. The second round's sessions leave the guides alone and its
+       route stage routes the whole top globally again (5 minutes), with
+       the congestion that is left allowed, before its detailed route,
+       which must end with no violation. In run B05 the global route left
+       142 tracks of overflow, all within 20 um of the west edge, y = 120
+       to 160 um, and the detailed route ended with no violation after 43
+       iterations. The hold buffers' crowding at the west inputs is not
+       mended.
+     - second ECO round of run B05

@@ -127,8 +127,20 @@ proc eco_divider_pads {} {
   }
 }
 
-# Global routing follows every change from here on, the divider edit too.
-global_route -start_incremental
+# Global routing follows every change from here on, the divider edit too,
+# unless TOP_ECO_GRT is none. Then the session leaves the guides as they
+# were, and the round's route stage (TOP_ROUTE_GRT=full) routes the whole top
+# globally again before its detailed route. The second round's first session
+# of run B05 stayed over 60 minutes in the incremental global route's maze
+# routing of 6,215 nets, where a full global route of the top takes under a
+# minute.
+set incremental [expr {![info exists ::env(TOP_ECO_GRT)] || $::env(TOP_ECO_GRT) eq "incremental"}]
+if {!$incremental && $::env(TOP_ECO_GRT) ne "none"} {
+  utl::error FLW 1098 "unknown TOP_ECO_GRT $::env(TOP_ECO_GRT)"
+}
+if {$incremental} {
+  global_route -start_incremental
+}
 
 set edits [expr {[info exists ::env(TOP_ECO_EDITS)] ? $::env(TOP_ECO_EDITS) : "none"}]
 switch $edits {
@@ -244,7 +256,9 @@ global_connect
 
 # Routing: the guides of the changed nets. Detailed routing is the next
 # stage (eco_route.tcl), once both sessions have run.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$kind.rpt
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$kind.rpt
+}
 timing_summary "After repair"
 
 # The nets changed by this session and the earlier one, for the next

@@ -7,14 +7,21 @@
 # unchanged nets. An incremental detailed route on it stopped on DRT-1231 (a
 # pin of an untouched net without an access point inside a worker's box) in
 # every try of run T07 that was not stopped by hand, on a new pin each time. This stage removes
-# every signal and clock wire and routes the whole top again on the kept
-# guides, with the flow's own arguments, as its detailed routing stage does.
+# every signal and clock wire and routes the whole top again, on the kept
+# guides or on a new global route (TOP_ROUTE_GRT, below), with the flow's
+# own arguments, as its detailed routing stage does.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TOP_ROUTE_IN) $::env(TOP_REPAIR_SDC)
 set_propagated_clock [all_clocks]
 
-if {![grt::have_routes]} {
+# TOP_ROUTE_GRT: kept (the guides that the ECO sessions left) or full (a
+# new global route, below)
+set grt_mode [expr {[info exists ::env(TOP_ROUTE_GRT)] ? $::env(TOP_ROUTE_GRT) : "kept"}]
+if {$grt_mode ni {kept full}} {
+  utl::error FLW 1099 "unknown TOP_ROUTE_GRT $grt_mode"
+}
+if {$grt_mode eq "kept" && ![grt::have_routes]} {
   utl::error FLW 1021 "$::env(TOP_ROUTE_IN) holds no route guides"
 }
 
@@ -41,12 +48,33 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
     incr removed
   }
+}
+utl::info FLW 1022 "wires of $removed nets removed"
+
+# TOP_ROUTE_GRT=full: the round's sessions left the guides alone
+# (TOP_ECO_GRT=none), so the whole top is routed globally again here, with
+# the flow's arguments, on the layer adjustments that the floorplan stored
+# and the clock nets' rules as set above. Congestion that is left is
+# allowed, and its report is kept: on run B05's second round, after the
+# first session's hold buffers, 15 gcells at the west edge beside the
+# pil_data input buffers stayed one track over after 30 extra iterations.
+# The detailed route below must still end with no violation.
+if {$grt_mode eq "full"} {
+  set pin_arguments {}
+  append_env_var pin_arguments dbProcessNode -db_process_node 1
+  append_env_var pin_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var pin_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  log_cmd pin_access {*}$pin_arguments
+  log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
       [llength [$net getGuides]] == 0} {
     lappend unguided [$net getName]
   }
 }
-utl::info FLW 1022 "wires of $removed nets removed"
 if {[llength $unguided] > 0} {
   utl::error FLW 1023 "[llength $unguided] connected nets without guides, e.g. [lindex $unguided 0]"
 }

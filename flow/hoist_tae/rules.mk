@@ -140,7 +140,10 @@ $(TOP_RESULTS)/5_2_route_eco.odb: $(TOP_RESULTS)/5_2_route_setup.odb $(TOP_DIR)/
 # A second round (run T09) repairs what the sign-off of the first round's
 # result (run T08) still found: hold in the shift mode, at FF and at SS, and
 # then hold at FF and setup at SS in the func mode, on the extraction of the
-# first round's route.
+# first round's route. Its sessions leave the guides alone
+# (TOP_ECO_GRT=none) and its route stage routes the top globally again
+# (TOP_ROUTE_GRT=full): in run B05 the incremental global route of its first
+# session stayed over 60 minutes in maze routing.
 TOP_SHIFT_SDC = constraints/hoist_tae.shift.sdc
 $(TOP_RESULTS)/5_2_route_eco.spef: $(TOP_RESULTS)/5_2_route_eco.odb
 	$(TOP_EXTRACT) RUN_LOG_NAME_STEM=5_2_route_extract_eco CORNERS=slow \
@@ -149,27 +152,27 @@ $(TOP_RESULTS)/5_2_route_eco.spef: $(TOP_RESULTS)/5_2_route_eco.odb
 $(TOP_RESULTS)/5_2_route_eco2_sff.odb: $(TOP_RESULTS)/5_2_route_eco.spef $(TOP_SHIFT_SDC)
 	rm -f $(TOP_RESULTS)/5_2_route_eco.nets
 	cp $(TOP_SHIFT_SDC) $(TOP_RESULTS)/5_2_route_shift.sdc
-	$(TOP_ECO_FF) RUN_LOG_NAME_STEM=5_2_route_eco2_sff CORNERS=fast TOP_REPAIR_KIND=hold \
+	$(TOP_ECO_FF) RUN_LOG_NAME_STEM=5_2_route_eco2_sff TOP_ECO_GRT=none CORNERS=fast TOP_REPAIR_KIND=hold \
 	  TOP_REPAIR_IN=5_2_route_eco.odb TOP_REPAIR_SPEF=5_2_route_eco.spef \
 	  TOP_REPAIR_SDC=5_2_route_shift.sdc TOP_REPAIR_OUT=5_2_route_eco2_sff.odb
 
 $(TOP_RESULTS)/5_2_route_eco2_sss.odb: $(TOP_RESULTS)/5_2_route_eco2_sff.odb
-	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco2_sss CORNERS=slow TOP_REPAIR_KIND=hold \
+	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco2_sss TOP_ECO_GRT=none CORNERS=slow TOP_REPAIR_KIND=hold \
 	  TOP_REPAIR_IN=5_2_route_eco2_sff.odb TOP_REPAIR_SPEF=5_2_route_eco.spef \
 	  TOP_REPAIR_SDC=5_2_route_shift.sdc TOP_REPAIR_OUT=5_2_route_eco2_sss.odb
 
 $(TOP_RESULTS)/5_2_route_eco2_hold.odb: $(TOP_RESULTS)/5_2_route_eco2_sss.odb
-	$(TOP_ECO_FF) RUN_LOG_NAME_STEM=5_2_route_eco2_hold CORNERS=fast TOP_REPAIR_KIND=hold \
+	$(TOP_ECO_FF) RUN_LOG_NAME_STEM=5_2_route_eco2_hold TOP_ECO_GRT=none CORNERS=fast TOP_REPAIR_KIND=hold \
 	  TOP_REPAIR_IN=5_2_route_eco2_sss.odb TOP_REPAIR_SPEF=5_2_route_eco.spef \
 	  TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_eco2_hold.odb
 
 $(TOP_RESULTS)/5_2_route_eco2_setup.odb: $(TOP_RESULTS)/5_2_route_eco2_hold.odb
-	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco2_setup CORNERS=slow TOP_REPAIR_KIND=setup \
+	$(TOP_ECO) RUN_LOG_NAME_STEM=5_2_route_eco2_setup TOP_ECO_GRT=none CORNERS=slow TOP_REPAIR_KIND=setup \
 	  TOP_REPAIR_IN=5_2_route_eco2_hold.odb TOP_REPAIR_SPEF=5_2_route_eco.spef \
 	  TOP_REPAIR_SDC=5_1_grt.sdc TOP_REPAIR_OUT=5_2_route_eco2_setup.odb
 
 $(TOP_RESULTS)/5_2_route_eco2.odb: $(TOP_RESULTS)/5_2_route_eco2_setup.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco2_route \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco2_route TOP_ROUTE_GRT=full \
 	  TOP_ROUTE_IN=5_2_route_eco2_setup.odb TOP_REPAIR_SDC=5_1_grt.sdc TOP_ROUTE_OUT=5_2_route_eco2.odb
 
 # A third round (run T10) changes no wire: it swaps cells between their
@@ -227,10 +230,24 @@ $(TOP_RESULTS)/5_2_route_eco3.odb: $(TOP_RESULTS)/5_2_route_eco3_hss_shift.odb
 	$(TOP_VT) RUN_LOG_NAME_STEM=5_2_route_eco3_sss_check CORNERS=slow TOP_VT_KIND=setup TOP_VT_TARGET=20 TOP_VT_FIX=0 \
 	  TOP_VT_IN=5_2_route_eco3_hss_shift.odb TOP_VT_SDC=5_2_route_func.sdc TOP_VT_OUT=5_2_route_eco3.odb
 
+# A fourth round (run B05) changes no wire either: it swaps the driver of
+# every pin over its slew limit at SS one flavour faster (eco_slew.tcl), on
+# the third round's database and the second round's extraction, and makes
+# the named swaps of TOP_ECO4_NAMED. Flat timing of run B05 read hold on
+# axi_clk_out in the shift mode at FF at -2.05 ps against the mean arrival
+# of the flat netlist's registers, which the top's sign-off does not see;
+# its port buffer at R instead of L delays the pin by 3.7 ps at FF.
+TOP_ECO4_NAMED ?= output925:BUFx2_ASAP7_75t_R
+$(TOP_RESULTS)/5_2_route_eco4.odb: $(TOP_RESULTS)/5_2_route_eco3.odb $(TOP_DIR)/eco_slew.tcl $(TOP_FUNC_SDC) $(TOP_DIR)/rules.mk
+	cp $(TOP_FUNC_SDC) $(TOP_RESULTS)/5_2_route_func.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco_slew.tcl RUN_LOG_NAME_STEM=5_2_route_eco4_slew CORNERS=slow \
+	  TOP_SLEW_IN=5_2_route_eco3.odb TOP_SLEW_SDC=5_2_route_func.sdc TOP_SLEW_SPEF=5_2_route_eco2.spef \
+	  TOP_SLEW_OUT=5_2_route_eco4.odb "TOP_SLEW_NAMED=$(TOP_ECO4_NAMED)"
+
 # TOP_ROUTE_ECO: 0, the routed database as detailed routing left it; 1, the
-# first ECO round; 2, the first two; 3, all three.
-TOP_ROUTE_ECO ?= 3
-TOP_ECO_LAST = $(word $(TOP_ROUTE_ECO),5_2_route_eco.odb 5_2_route_eco2.odb 5_2_route_eco3.odb)
+# first ECO round; 2, the first two; 3, the first three; 4, all four.
+TOP_ROUTE_ECO ?= 4
+TOP_ECO_LAST = $(word $(TOP_ROUTE_ECO),5_2_route_eco.odb 5_2_route_eco2.odb 5_2_route_eco3.odb 5_2_route_eco4.odb)
 ifeq ($(TOP_ROUTE_ECO),0)
 TOP_ECO_LAST = 5_2_route_drt.odb
 endif

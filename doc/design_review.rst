@@ -559,8 +559,12 @@ listed in the following table.
        session stopped at +12.0 ps, short of its 15 ps. The cost: the top's
        cell area grew from 5,470.4 to 5,875.3 um2 (+7.4%, not split among
        this and the other changes) and setup at SS fell from +30.0 to
-       +23.5 ps.
-     - runs T15, T16 and B04
+       +23.5 ps. Run B05 (release 1.3) meets FF hold by 7.2 ps (func) and
+       7.0 ps (shift) in sign-off, but by 1.62 ps in flat timing in the
+       shift mode, on axi_clk_out after a named flavour swap of its port
+       buffer in the fourth ECO round; its second round's shift-mode FF
+       session stopped at +10.2 ps.
+     - runs T15, T16, B04 and B05
    * - F9
      - The tree's pad-buffer names with bare brackets were escaped after
        detailed routing.
@@ -626,8 +630,8 @@ listed in the following table.
        refused register write drove the configuration outputs and irq
        until the reset cleared it.
      - serious
-     - Fixed in the RTL, not yet laid out (run B05 stopped in the top's
-       second ECO round). The port enable passes a two-register
+     - Fixed in the RTL and laid out in release 1.3 (run B05, SIGNOFF
+       PASS at both levels). The port enable passes a two-register
        synchronizer into the AXI domain, and a transfer acts one cycle
        after its handshake only if the enable was high at the handshake
        edge. Every access is one axi_clk cycle longer.

@@ -13,14 +13,15 @@ half of the receiver. The block holds eight hardened partitions
 them. Ports and registers are defined in the interface specification, and
 the processing, clocks and floorplan in the design specification.
 
-This is release 1.2, at commit 1c08c15. One make signoff from a clean
-checkout of that commit (run B04) gave SIGNOFF PASS at both levels, every
-check of the project passed, and signoff run --release passed at both
-levels on that build. Its partition equals run P18's (netlist and DEF
-compared byte for byte). Each miss that concerns the chip is stated in the
-section it belongs to. Every measured figure names the run that made it,
-and the top's figures are those of run B04, except where a row names an
-earlier run. The records of the runs are kept with the project.
+This is release 1.3: the design and flow of commit 662f683, built in run
+B05, whose top was resumed after a stop in its second ECO round (the run's
+record gives each step). Its make signoff phases gave SIGNOFF PASS at both
+levels, every check of the project passed, and signoff run --release passed
+at both levels on that build. Its partition is release 1.2's (run B04,
+whose partition equals run P18's). Each miss that concerns the chip is
+stated in the section it belongs to. Every measured figure names the run
+that made it, and the top's figures are those of run B05, except where a
+row names an earlier run. The records of the runs are kept with the project.
 
 1. Outline
 ==========
@@ -33,11 +34,11 @@ Item                               Value                   Run
 Die                                548.32 x 311.58 um      T02
 Die area                           170,844 um2             T05
 Partitions                         8, 128.52 um square     T02
-Channels between partitions        10.01 um                B04
+Channels between partitions        10.01 um                B05
 Signal layers                      M1 to M7                T05
 Power-only layers                  M8, M9                  T05
-Standard cells, fill and taps out  401,891 (8 x 45,298      B04, DEF
-                                   + 39,507)
+Standard cells, fill and taps out  402,887 (8 x 45,298      B05, DEF
+                                   + 40,503)
 =================================  ======================  ==========
 
 West pins (pilots and seeds) and east pins (estimates and timing results)
@@ -76,17 +77,17 @@ their parasitics (make flat-timing), and the mean arrival from sign-off.
 =============================================  ========  ===================  ===============
 Figure                                         Limit     Measured             Run
 =============================================  ========  ===================  ===============
-core_clk insertion, latest register            600 ps    552.8 ps             B04, flat
-axi_clk insertion, latest register             715 ps    539.3 ps             B04, flat
-core_clk skew                                  100 ps    91.1 ps              B04, flat
-axi_clk skew                                   100 ps    45.0 ps              B04, flat
-axi_clk mean after core_clk's, SS / FF         15 ps     5.0 / -11.7 ps       B04, flat
+core_clk insertion, latest register            600 ps    527.6 ps             B05, flat
+axi_clk insertion, latest register             715 ps    521.0 ps             B05, flat
+core_clk skew                                  100 ps    79.2 ps              B05, flat
+axi_clk skew                                   100 ps    46.6 ps              B05, flat
+axi_clk mean after core_clk's, SS / FF         15 ps     3.4 / -10.4 ps       B05, flat
 Partition clock pins                           --        279.3 to 284.7 ps    T06, tree stage
 Partitions' flops                              --        531.1 to 536.5 ps    T06, tree stage
 Partition, own pin to its registers (mean)     --        251.8 ps             P17, views
 Partition, own pin to its latest sink          --        274.4 ps             P17, views
-Port registers from the mean                   50 ps     49.9 ps              B04, sign-off
-Clock slew at the typical corner (TT)          60 ps     47.6 ps              B04, sign-off
+Port registers from the mean                   50 ps     35.2 ps              B05, sign-off
+Clock slew at the typical corner (TT)          60 ps     55.0 ps              B05, sign-off
 =============================================  ========  ===================  ===============
 
 The port budgets of section 3 count from the mean arrival of the clock at
@@ -95,10 +96,9 @@ aligned with the FFT and the equalizer, the chip's tree must therefore
 deliver core_clk to the block's pin earlier than to the neighbours'
 registers, by the block's mean insertion, about 533 ps late at SS in run
 T06 (the partitions' flops). The design limit of 600 ps on the latest sink
-is the figure to plan the tree with, and run B04's latest sink lies at
-552.8 ps (flat timing, pilot[6].u_credit/beat_data[14]). The port
-registers' skew from the mean is 49.9 ps in run B04, 0.1 ps inside
-sign-off's 50 ps, at the same register.
+is the figure to plan the tree with, and run B05's latest sink lies at
+527.6 ps (flat timing, u_part4/u_profile/u_ram). The port registers' skew
+from the mean is 35.2 ps in run B05, against sign-off's 50 ps.
 
 The top's registers hang on branch trees fed from the trunk's column points,
 each balanced to the partitions' flops at its column, so the port registers
@@ -215,8 +215,8 @@ Bumps                              66 (11 x 6), 33 VDD, 33 VSS     T02
 Bump pitch and pad                 50 um, 16 um square on M9       T02
 M7 strap pitch                     2.7 um                          T12
 Supply, typical                    0.70 V                          T04
-Power, virus workload (TT)         324.3 mW                        B04
-Power of one partition             39.78 mW                        B04
+Power, virus workload (TT)         324.4 mW                        B05
+Power of one partition             39.78 mW                        B05
 =================================  ==============================  ==========
 
 6. IR drop
@@ -232,10 +232,10 @@ the chip's. The measured drops are shown in the following table.
 ================================================  ========  ==============================  ===============
 Figure                                            Limit     Measured                        Run
 ================================================  ========  ==============================  ===============
-Partition, virus power                            0.4%      0.237% (1.66 mV)                B04, sign-off
-Top, virus power                                  2.0%      1.28%                           B04, sign-off
-Both levels, 1.25 times, VDD, lumped / spread     3%        1.89% u_part1 / 1.45% u_part0    B04, ir-total
-Both levels, 1.25 times, VSS, lumped / spread     3%        1.87% u_part5 / 1.51% u_part7    B04, ir-total
+Partition, virus power                            0.4%      0.237% (1.66 mV)                B05, sign-off
+Top, virus power                                  2.0%      1.28%                           B05, sign-off
+Both levels, 1.25 times, VDD, lumped / spread     3%        1.89% u_part1 / 1.45% u_part0    B05, ir-total
+Both levels, 1.25 times, VSS, lumped / spread     3%        1.87% u_part5 / 1.51% u_part7    B05, ir-total
 ================================================  ========  ==============================  ===============
 
 The totals of both levels are given in two models, and the worse one is
@@ -281,12 +281,12 @@ All              40      Both levels                             38,606 in all  
 ===============  ======  ======================================  ================  ======
 
 The shift simulation of the final netlists passes all 40 chains (run
-B04). It runs without cell delays. The shift paths meet timing in sign-off
-(hold +3.9 ps at the fast corner, run B04) and in flat timing of both
-netlists (hold +5.8 ps at the fast corner, run B04). That hold margin is
-thin, and the worst sign-off path is the input path from pil_data[546] to
-pilot[5].u_credit/beat_data[66], where the third ECO round made no swap
-that would raise it to its 5 ps aim.
+B05). It runs without cell delays. The shift paths meet timing in sign-off
+(hold +7.0 ps at the fast corner, run B05) and in flat timing of both
+netlists (hold +1.62 ps at the fast corner, run B05). The flat margin is
+thin: it is the output axi_clk_out, judged against the mean clock arrival
+of the flat netlist's registers, after the fourth ECO round slowed its
+port buffer by one threshold flavour.
 
 8. Memory BIST through AXI4-Lite
 ================================
@@ -334,7 +334,7 @@ The views of both levels are written by ``make handoff`` from each level's
 routed database into ``build/handoff/tae_partition/`` and
 ``build/handoff/hoist_tae/``. They are not kept in the repository. The
 partition is written first, because the top's Liberty embeds the partition's
-Liberty. ``make handoff`` ran on the build of run B04 (commit 1c08c15),
+Liberty. ``make handoff`` ran on the build of run B05 (commit 662f683),
 after make signoff, and wrote the 13 files of each level in 3 minutes,
 with each level's parasitics taken from make signoff's sign-off of that
 level. Section 9.1 compares the top's with sign-off's. The views of
@@ -430,25 +430,25 @@ is larger, and within 0.01% of its resistance or 0.01 ohm. No net may be in
 one file only, because the timer takes a net without parasitics to have no
 wire. Both files are extractions of one database with the same rules, and
 equal extractions print equal digits, so the bound is set by the thinnest
-slack rather than by rounding. The worst hold path at FF has 3.8 ps of slack
-on 318.9 ps of arrival and 315.1 ps of required time (run B04; run B03:
-0.7 ps on 303.8 and 303.1 ps). Were every net on it 0.01% off in both
-capacitance and resistance, its slack would move by no more than about
-0.12 ps (the estimate made for run B03's path, of about the same
-length). The floor of 1 aF moves a stage of the
+slack rather than by rounding. The worst hold path at FF had 3.8 ps of
+slack on 318.9 ps of arrival and 315.1 ps of required time in run B04 (run
+B03: 0.7 ps on 303.8 and 303.1 ps), and has 7.2 ps in run B05. Were every
+net on such a path 0.01% off in both capacitance and resistance, its slack
+would move by no more than about 0.12 ps (the estimate made for run B03's
+path, of about the same length). The floor of 1 aF moves a stage of the
 weakest inverter (INVx1) by under 0.01 ps at SS.
 
-The comparison was run on the files of run B04, the clean make signoff of
-commit 1c08c15, and its figures are given in the following table beside
-run B03's. The three corners gave the same figures.
+The comparison was run on the files of run B05 (release 1.3), and its
+figures are given in the following table beside run B04's. The three
+corners gave the same figures.
 
 =====================================================  ===================  =================  =================
-Figure                                                 Bound                Measured, B03      Measured, B04
+Figure                                                 Bound                Measured, B04      Measured, B05
 =====================================================  ===================  =================  =================
-Nets in sign-off's file and in the hand-off's          --                   35,493 and 35,493  40,953 and 40,953
+Nets in sign-off's file and in the hand-off's          --                   40,953 and 40,953  41,966 and 41,966
 Nets in one file only                                  0                    0                  0
-Total capacitance of each file                         --                   135.558 pF         136.752 pF
-Total resistance of each file                          --                   22.973 Mohm        23.728 Mohm
+Total capacitance of each file                         --                   136.752 pF         139.960 pF
+Total resistance of each file                          --                   23.728 Mohm        24.376 Mohm
 Capacitance difference, median and 99th percentile     --                   0 and 0            0 and 0
 Capacitance difference, worst net                      0.01% or 1 aF        0                  0
 Resistance difference, median and 99th percentile      --                   0 and 0            0 and 0
@@ -456,7 +456,7 @@ Resistance difference, worst net                       0.01% or 0.01 ohm    0   
 =====================================================  ===================  =================  =================
 
 The worst slacks of the functional mode with each file are shown in the
-following table (``make handoff-spef-timing`` on run B04). Each run read the
+following table (``make handoff-spef-timing`` on run B05). Each run read the
 libraries, partition views, routed database and constraints of the top's
 sign-off at that corner, and only the SPEF was changed. With sign-off's
 file every figure equals sign-off's own, and the five worst endpoints of
@@ -465,10 +465,10 @@ every path group are the same with both files, at equal slack.
 ======  =====  ===========  ===========  ==========  ==============================================================
 Corner  Check  Sign-off     Hand-off     Difference  Worst endpoint
 ======  =====  ===========  ===========  ==========  ==============================================================
-SS      setup  23.475 ps    23.475 ps    0           seed_ready (output)
-SS      hold   6.383 ps     6.383 ps     0           estimate[5].u_est_spine/chain.stage_reg[0].data[23]$_DFF_P_/SI
-FF      setup  185.048 ps   185.048 ps   0           seed_ready (output)
-FF      hold   3.780 ps     3.780 ps     0           pilot[5].u_credit/beat_data[66]$_DFF_P_/D
+SS      setup  18.941 ps    18.941 ps    0           seed_ready (output)
+SS      hold   7.568 ps     7.568 ps     0           u_seq_spine/chain.stage_reg[0].data[15]$_DFF_P_
+FF      setup  166.153 ps   166.153 ps   0           seed_ready (output)
+FF      hold   7.228 ps     7.228 ps     0           pilot[1].u_credit/beat_data[90]$_DFF_P_
 ======  =====  ===========  ===========  ==========  ==============================================================
 
 The comparison shows that the hand-off repeats sign-off's extraction, not

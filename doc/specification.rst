@@ -518,21 +518,21 @@ partition's own worst drop. The spread model draws each partition's current
 over its strap connections, evenly and as the partition's own run drew it
 from its feed points, and adds the worse of the two to the partition's own
 worst drop. The larger of the two totals is judged against the limit. The
-drops of run B04 (release 1.2) are shown in the following table, in percent
+drops of run B05 (release 1.3) are shown in the following table, in percent
 of the 0.70 V supply. Every figure rests on the estimated SRAM power
 (section 6.2) and is therefore an estimate.
 
 =========================  ==============  ==============  ==============  ==============
 Where                      Spread, VDD     Spread, VSS     Lumped, VDD     Lumped, VSS
 =========================  ==============  ==============  ==============  ==============
-Top grid, spine alone      0.813%          0.856%          0.813%          0.856%
+Top grid, spine alone      0.823%          0.879%          0.823%          0.879%
 u_part0, both levels       1.447%          1.163%          1.108%          1.649%
-u_part1, both levels       1.104%          1.204%          1.889%          1.839%
-u_part2, both levels       1.079%          1.175%          1.829%          1.610%
+u_part1, both levels       1.104%          1.203%          1.888%          1.838%
+u_part2, both levels       1.079%          1.174%          1.831%          1.611%
 u_part3, both levels       1.381%          1.153%          0.845%          1.613%
-u_part4, both levels       1.147%          1.452%          1.333%          1.504%
-u_part5, both levels       1.131%          1.122%          1.813%          1.869%
-u_part6, both levels       1.110%          1.097%          1.762%          1.653%
+u_part4, both levels       1.147%          1.452%          1.334%          1.504%
+u_part5, both levels       1.131%          1.121%          1.812%          1.866%
+u_part6, both levels       1.110%          1.097%          1.763%          1.655%
 u_part7, both levels       1.145%          1.513%          1.128%          1.454%
 =========================  ==============  ==============  ==============  ==============
 
@@ -542,7 +542,7 @@ The lumped model is the worse one on both rails for five partitions
 corners, on both rails for u_part7 and on VDD for u_part0 and u_part3, where
 the strap connections farthest from the bump pads lie. Sign-off's own
 figures at the virus power are 1.28% for the top (u_part1) and 0.237% for
-the partition (the profile SRAM), both from run B04.
+the partition (the profile SRAM), both from run B05.
 
 The partition's sign-off feeds it at one point every 10.8 um along each M6
 strap. The top's M7 straps land a via every 2.7 um, at one phase for each
@@ -550,9 +550,9 @@ column of partitions (u_part0 and u_part4, u_part1 and u_part5, and so on).
 The sign-off points lie up to 1.56 um along the strap from the nearest via,
 so they are a sparser set rather than a subset of any instance's. make
 partition-feeds runs the partition's sign-off on each phase's vias as built
-and fails if any gives a larger drop. On run B04 the four phases gave 1.13
+and fails if any gives a larger drop. On run B05 the four phases gave 1.13
 to 1.14 mV (VDD) and 1.46 to 1.47 mV (VSS) against 1.63 and 1.66 mV at the
-configured points (run B03: 1.48 to 1.62 mV against 2.18 and 2.25 mV).
+configured points, as on run B04 (run B03: 1.48 to 1.62 mV against 2.18 and 2.25 mV).
 
 6.2 Virus workload
 ------------------
@@ -576,8 +576,8 @@ Toggle rate of every partition cell output    0.25 per cycle    B04
 Partition power                               39.78 mW          B04
 Partition SRAM power (estimate)               21.47 mW          B04
 Partition clock power                         3.47 mW           B04
-Top power, partitions excluded                6.07 mW           B04
-Design power, eight partitions and top        324.31 mW         B04
+Top power, partitions excluded                6.14 mW           B05
+Design power, eight partitions and top        324.37 mW         B05
 ============================================  ================  ======
 
 The SRAM figure is sign-off's macro power, which holds the 13 mW stated

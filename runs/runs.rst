@@ -50,5 +50,5 @@ T15    top sign-off, trial      --              --              -14.1 (FF)    0 
 T16    top sign-off, trial      0 (+21.3)       0               +1.9 (FF)     0          0      170,843 die  clock spacing; clock slew
 T17    top global route         --              --              --            0          --     170,843 die  leaf split, one net
 B04    release sign-off         0 (+23.5)       0               +3.8 (FF)     0          0      170,843 die  make signoff, release 1.2
-B05    top ECO round 2          0 (+14.9)       0               +10.2 (flow)  0          0      170,843 die  AXI handshake fix, stopped
+B05    release sign-off         0 (+18.9)       0               +7.0 (FF)     142 (grt)  0      170,843 die  AXI fix, release 1.3
 =====  =======================  ==============  ==============  ============  =========  =====  ===========  ===========================

@@ -1,19 +1,19 @@
 name,figure,value
 hoist_tae,bench_candidate_cycles,6378
 hoist_tae,bench_refine_cycles,15
-hoist_tae,cell_area_um2,5875.32
+hoist_tae,cell_area_um2,5953.64
 hoist_tae,core_area_um2,167215
 hoist_tae,die_area_um2,170844
 hoist_tae,excepted_endpoints,20
 hoist_tae,exceptions,8
-hoist_tae,hold_slack_ns,0.00378
+hoist_tae,hold_slack_ns,0.007002
 hoist_tae,max_delays_ns,1
 hoist_tae,period_ns,1
-hoist_tae,power_mw,324.313
-hoist_tae,setup_slack_ns,0.023475
-hoist_tae,synth_cells,22659
-hoist_tae,timed_endpoints,35363
-hoist_tae,wire_length_um,739665
+hoist_tae,power_mw,324.372
+hoist_tae,setup_slack_ns,0.018941
+hoist_tae,synth_cells,22594
+hoist_tae,timed_endpoints,35397
+hoist_tae,wire_length_um,762599
 tae_partition,bench_candidate_cycles,6378
 tae_partition,bench_refine_cycles,15
 tae_partition,cell_area_um2,5681.39

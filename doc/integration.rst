@@ -59,7 +59,7 @@ and the equalizer captures the estimates of the east port, so both ports
 are synchronous to the neighbours' registers and carry no synchronizer.
 
 axi_clk is core_clk divided by 2 inside the block by a clock gate that
-passes every second edge, so it is high for 0.5 ns of every 2 ns. It is
+passes every second edge (interface specification, section 1.1). It is
 forwarded on axi_clk_out from a leaf of the AXI registers' tree. The AXI
 master must run on the rising edge of axi_clk_out, and the AXI port is timed
 against that edge. Neither reset
@@ -170,8 +170,9 @@ the interface specification, section 1.2.
 ===========================================  ===============================================
 Case                                         Rule
 ===========================================  ===============================================
-Pulse width                                  Any. The block stretches every reset to at
-                                             least 16 cycles of the domain's clock.
+Pulse width                                  Any. The block stretches every reset to the
+                                             length that the interface specification
+                                             gives in section 1.2.
 Release                                      The domain leaves reset and raises its ready
                                              outputs within the time that the interface
                                              specification gives in section 1.2. Sources
@@ -181,7 +182,10 @@ Core reset, pilots and seeds                 The FFT and the preamble detector d
                                              pilot streams and the seed list at the same new
                                              occasion.
 Core reset, AXI                              Registers keep their values. An outstanding
-                                             window read completes with SLVERR.
+                                             window read completes with SLVERR, or with
+                                             OKAY and its data if its response was
+                                             launched just before the assertion
+                                             (interface specification, section 5.2).
 AXI reset                                    Registers return to their reset values and must
                                              be written again. An outstanding window read
                                              gets no response, so the master must not wait
@@ -293,19 +297,20 @@ port buffer by one threshold flavour.
 
 Memory BIST runs March C- on all 24 SRAMs at once. It is started and read
 through the AXI4-Lite port, as defined in the interface specification,
-section 5.4. The steps are shown in the following table.
+section 5.4, whose register map (section 5.1) gives the registers' offsets.
+The steps are shown in the following table.
 
 ====  ========================================================  =============================
 Step  Action                                                    Register
 ====  ========================================================  =============================
-1     Stop the pilot streams and the seeds, and let the last    STATUS (0x0020) bits 5:0
+1     Stop the pilot streams and the seeds, and let the last    STATUS bits 5:0
       candidate finish, or pulse core_rst_n. The block must     read 0
       be idle, with empty grids.
-2     Enable the interrupts of BIST done and BIST refused,      IRQ_ENABLE (0x0028) bits 2:1
+2     Enable the interrupts of BIST done and BIST refused,      IRQ_ENABLE bits 2:1
       if irq is used.
-3     Write 1 to start.                                         BIST_CTRL (0x0040) bit 0
-4     A refused request sets its status bit and interrupt,      BIST_STATUS (0x0044) bit 1,
-      and changes nothing else. Return to step 1.               IRQ_STATUS (0x0024) bit 2
+3     Write 1 to start.                                         BIST_CTRL bit 0
+4     A refused request sets its status bit and interrupt,      BIST_STATUS bit 1,
+      and changes nothing else. Return to step 1.               IRQ_STATUS bit 2
 5     Wait for the test time given in the interface             BIST_STATUS bit 0,
       specification, section 5.4. While BIST runs, pil_ready    STATUS bit 6
       and seed_ready are 0.
@@ -315,12 +320,16 @@ Step  Action                                                    Register
       writing 1 to them.                                        IRQ_STATUS
 ====  ========================================================  =============================
 
-Partition p reports its memories in BIST_STATUS bits 8+3p+2 to 8+3p, as
-{profile, grid1, grid0}, and a bit set to 1 marks a failed memory. The fail
-bits are held until the next start. Afterwards all grids are empty and the
-profile memories hold zero. A core reset aborts BIST and keeps the last
-fail bits. An AXI reset lets BIST complete but loses its done interrupt, so
-the running bit must then be polled.
+Each partition reports its three memories in its field of BIST_STATUS
+(interface specification, section 5.1), and a bit set to 1 marks a failed
+memory. The fail bits are held until the next start. Afterwards all grids
+are empty and the profile memories hold zero. A core reset aborts BIST with
+no done interrupt and keeps the last fail bits, except in the test's last
+cycles, when it completes with its done interrupt (interface specification,
+section 1.2). A request whose write handshake comes before a core reset's
+assertion and which reaches the core after it starts nothing and changes no
+bit (section 5.4). An AXI reset lets BIST complete but loses its done
+interrupt, so the running bit must then be polled.
 
 For example, the bench's fault run, with stuck-at faults in grid 1 of
 partition 5 and coupling faults in every profile memory, reads BIST_STATUS

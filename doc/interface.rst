@@ -60,8 +60,11 @@ est_valid, tim_valid        Forced low at once                             Unaff
 Candidate in progress       Aborted, no further est or tim beat            Completes with the configuration it started with
 Candidate queue             Emptied                                        Unaffected
 Pilot grids                 Emptied, partly filled occasions discarded     Unaffected
-Memory BIST in progress     Aborted with no done interrupt; BIST_STATUS    Completes; its done interrupt is lost
-                            keeps its last fail bits
+Memory BIST in progress     Aborted with no done interrupt, except in its  Completes; its done interrupt is lost
+                            last 4 core_clk cycles before pil_ready and
+                            seed_ready rise, when it completes with its
+                            done interrupt; BIST_STATUS keeps its last
+                            fail bits
 Profile memories            Keep their contents; the aborted candidate's   Unaffected
                             slot may hold partial sums
 AXI ready and valid outs    Unaffected                                     Forced low at once
@@ -189,13 +192,15 @@ Each empty seed ahead of it adds up to 24 cycles. est_last is
 ==========================
 
 The AXI port runs on axi_clk and is timed against axi_clk_out. Addresses are
-16 bits and data 32 bits. The port holds one transaction at a time. When a
-write (address and data both valid) and a read are pending in the same cycle,
-the write is performed first, so a read of the same register returns the
-newly written value. Every response is OKAY except those given in section 5.3.
-Every register access is answered within 16 axi_clk cycles of its handshake,
-and a window read within the bound of section 5.2. A write takes effect at
-the second axi_clk edge after its handshake.
+16 bits and data 32 bits. The port holds one transaction at a time. A request
+is taken at the second axi_clk edge after the port holds no other transaction
+and its valid is high (for a write, awvalid and wvalid both). When a write
+(address and data both valid) and a read are pending in the same cycle, the
+write is performed first, so a read of the same register returns the newly
+written value. Every response is OKAY except those given in section 5.3. Every
+register access is answered within 16 axi_clk cycles of its handshake, and a
+window read within the bound of section 5.2. A write takes effect at the
+second axi_clk edge after its handshake.
 
 =================================  ======  ===============================
 Signal                             Dir     Description
@@ -252,14 +257,16 @@ Offset   Name          Type  Reset        Fields
 0x4000   PROFILE       RO    --           Profile window, section 5.2
 =======  ============  ====  ===========  ===================================================
 
-n_re = n_sym x (symbols + 1) must be 192 or less. A larger product is taken
-as it is. Reserved bits read 0. A timing result at the tim pins, the end of
-BIST and a refusal show in the registers and on irq within 8 core_clk cycles
-of the tim_valid cycle or of pil_ready and seed_ready rising, and a refusal
-by the write's response. irq follows IRQ_STATUS and IRQ_ENABLE in the same
-cycle. A result given before the AXI domain has left reset is not counted
-and changes no bit or register. A write of 1 to an IRQ_STATUS bit in the same
-cycle as the event that sets it leaves it set.
+n_re = n_sym x (symbols + 1) must be 192 or less. A larger product is taken as
+it is. Reserved bits read 0. A timing result at the tim pins, the end of BIST
+and a refusal show in the registers and on irq within 8 core_clk cycles of the
+tim_valid cycle or of pil_ready and seed_ready rising, and a refusal by the
+write's response. A seed or beat taken, an est_last beat, the readies falling
+for BIST or rising after it, and the core entering or leaving reset show in
+STATUS and BIST_STATUS[0] within 8 core_clk cycles. irq follows IRQ_STATUS and
+IRQ_ENABLE in the same cycle. A result given before the AXI domain has left
+reset is not counted and changes no bit or register. A write of 1 to an
+IRQ_STATUS bit in the same cycle as the event that sets it leaves it set.
 
 The core copies OCC_CFG and the four CINIT registers when it starts the first
 candidate of an occasion, so a write during an occasion takes effect from the
@@ -320,13 +327,13 @@ grid and no occasion partly received or in flight on any stream. Otherwise the
 request is refused. A request is judged when it reaches the core, at most 8
 core_clk cycles after the write's handshake, and a candidate is in progress
 until its est_last beat. A request while the core is in reset starts nothing
-and is refused, except that one whose write handshake comes within 4 core_clk
-cycles of the assertion of core_rst_n may be dropped instead. While BIST
-runs, pil_ready and seed_ready are 0. When it ends, BIST_STATUS[0] falls, the
-fail bits show which memories failed, and IRQ_STATUS[1] is set. All grids are
-empty afterwards, and the profile memories hold zero. The test takes 2,581
-core_clk cycles from the write's handshake until pil_ready and seed_ready
-rise.
+and is refused, except that one whose write handshake comes before the
+assertion of core_rst_n and which reaches the core after it starts nothing and
+changes no bit. While BIST runs, pil_ready and seed_ready are 0. When it ends,
+BIST_STATUS[0] falls, the fail bits show which memories failed, and
+IRQ_STATUS[1] is set. All grids are empty afterwards, and the profile memories
+hold zero. The test takes 2,581 core_clk cycles from the write's handshake
+until pil_ready and seed_ready rise.
 
 6. Test ports (south)
 =====================

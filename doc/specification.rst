@@ -377,8 +377,8 @@ Skew over every sink of the domain         100 ps       --                  90.0
 =========================================  ===========  ==================  ===========
 
 axi_clk is made in the top by a divide-by-2 register and a clock gate behind
-a wrapper. It is high for the first half of every second core_clk cycle (25%
-duty); only its rising edges time anything. The divider is set only while
+a wrapper, with the waveform of the interface specification, section 1.1;
+only its rising edges time anything. The divider is set only while
 both resets are asserted, which closes the gate, so neither reset alone
 stops axi_clk or axi_clk_out. In test mode the gate's test enable holds it
 open and gives the axi_clk domain core_clk, so every register shifts on

@@ -181,11 +181,12 @@ Core reset, pilots and seeds                 The FFT and the preamble detector d
                                              occasion in progress and restart all eight
                                              pilot streams and the seed list at the same new
                                              occasion.
-Core reset, AXI                              Registers keep their values. An outstanding
-                                             window read completes with SLVERR, or with
-                                             OKAY and its data if its response was
-                                             launched just before the assertion
-                                             (interface specification, section 5.2).
+Core reset, AXI                              CAND_COUNT is cleared and the other registers
+                                             keep their values. An outstanding window read
+                                             completes with SLVERR, or with OKAY and its
+                                             data if its response was launched in the
+                                             first cycles after the assertion (interface
+                                             specification, section 5.2).
 AXI reset                                    Registers return to their reset values and must
                                              be written again. An outstanding window read
                                              gets no response, so the master must not wait

@@ -260,10 +260,12 @@ Offset   Name          Type  Reset        Fields
 n_re = n_sym x (symbols + 1) must be 192 or less. A larger product is taken as
 it is. Reserved bits read 0. A timing result at the tim pins, the end of BIST
 and a refusal show in the registers and on irq within 8 core_clk cycles of the
-tim_valid cycle or of pil_ready and seed_ready rising, and a refusal by the
-write's response. A seed or beat taken, an est_last beat, the readies falling
-for BIST or rising after it, and the core entering or leaving reset show in
-STATUS and BIST_STATUS[0] within 8 core_clk cycles. irq follows IRQ_STATUS and
+tim_valid cycle or of pil_ready and seed_ready rising, and a refusal, or the
+clear of BIST_STATUS[1] by a request that is taken, by the write's response. A
+seed or beat taken, an est_last beat, the readies falling for BIST or rising
+after it, and the core entering or leaving reset show in STATUS and
+BIST_STATUS[0], and the core entering reset clears CAND_COUNT, within 8
+core_clk cycles. irq follows IRQ_STATUS and
 IRQ_ENABLE in the same cycle. A result given before the AXI domain has left
 reset is not counted and changes no bit or register. A write of 1 to an
 IRQ_STATUS bit in the same cycle as the event that sets it leaves it set.
